@@ -1,0 +1,378 @@
+Rivanna-SGE interface specification
+===================================
+
+Rivanna-SGE takes compressed column segments on a 256-bit AXI4-Stream input,
+decodes them into runs of values, keeps the rows that a selection stream
+names, and sends the surviving rows to the host as 512-bit beats, either as
+dense values or as run records. This document specifies what is seen at the
+top-level ports, at the APB registers and at the lane partition's ports. It is
+written so that a testbench and a reference model can be built from it alone.
+
+Eight identical lanes (``N_LANES`` in ``sge_pkg``) each process one column.
+Lane ``L`` is column ``L``, and every segment and output beat names its
+column in ``tdest``.
+
+Clocks and resets
+-----------------
+
+=========== ========= ============================================================
+Port        Direction Description
+=========== ========= ============================================================
+``clk``     in        Core clock, 943 ps in functional mode, 10 ns in scan shift
+``rst_n``   in        Core reset, active low, asserted asynchronously
+``pclk``    in        APB clock, 10 ns, asynchronous to ``clk``
+``presetn`` in        APB reset, active low, asserted asynchronously
+=========== ========= ============================================================
+
+Both resets are released through synchronizers. ``rst_n`` must stay low for
+at least 16 ``clk`` cycles, and ``presetn`` for at least 4 ``pclk`` cycles.
+Every output that signals a transfer (``seg_tready``, ``sel_ready``,
+``out_tvalid``, ``apb_pready``) is low while the logic behind it is in reset,
+so no port accepts or offers a transfer during a reset. The delay from the
+release of a reset to the first accepted transfer is not specified, and a
+master may hold a transfer valid from the first cycle after the release.
+
+A core reset alone (``rst_n`` low, ``presetn`` high) empties every queue and
+pipeline of the core and clears the core counters. The APB registers keep
+their values, and once the core is out of reset it takes up the control
+values again. Output beats that were in flight are lost, and
+``out_tvalid`` is low from the cycle after ``rst_n`` falls.
+
+An APB reset alone (``presetn`` low, ``rst_n`` high) returns the control
+registers to their defaults. The core applies the defaults (engine disabled)
+as a control change, at the next batch boundary common to both input
+streams (see `Control changes`_), so what was accepted completes and no data
+is lost. APB transfers are not accepted while ``presetn`` is low.
+
+Segment input
+-------------
+
+AXI4-Stream slave on the west edge, in the ``clk`` domain.
+
+================== ========= =====================================================
+Port               Direction Description
+================== ========= =====================================================
+``seg_tvalid``     in        Beat valid
+``seg_tready``     out       Beat accepted when high with ``seg_tvalid``
+``seg_tdata[255]`` in        Header or payload beat
+``seg_tdest[2:0]`` in        Column of the segment, read on its header beat
+``seg_tlast``      in        Last payload beat of the segment
+================== ========= =====================================================
+
+A segment is one header beat followed by 1 to 64 payload beats, with
+``seg_tlast`` on the last payload beat. The first beat after a reset and the
+first beat after a beat with ``seg_tlast`` is a header. ``seg_tdest`` is read
+on the header beat alone and applies to the whole segment.
+
+Header beat fields (other bits are ignored):
+
+============= ========= =================================================
+Bits          Field     Meaning
+============= ========= =================================================
+``[31:0]``    base      Running base that the value deltas add to
+``[63:32]``   row start First row of the segment, counted from batch start
+``[79:64]``   run count Runs (RUN) or rows (DELTA) that the payload holds
+``[81:80]``   encoding  0 = RUN, 1 = DELTA, 2 and 3 are invalid
+``[82]``      last      Last segment of this column in the batch
+============= ========= =================================================
+
+Payload formats:
+
+======== ============================================================ =================
+Encoding Payload                                                      Payload beats
+======== ============================================================ =================
+RUN      Beat pairs: 8 value deltas, then 8 run lengths               2 x ceil(count/8)
+DELTA    8 value deltas, one row each                                 ceil(count/8)
+======== ============================================================ =================
+
+Item ``k`` (0 to 7) of a beat is ``tdata[32k+31:32k]``. Items past the run
+count in the last beat or pair are ignored. Values are a prefix sum of the
+deltas on a running base that starts at the header's base: item ``i`` of
+the segment has value ``v(i) = v(i-1) + delta(i)`` with ``v(-1) = base``,
+all modulo 2^32. In RUN form, run ``i`` covers ``length(i)`` rows from the
+end of run ``i-1`` (run 0 starts at the row start), and a run of length 0
+covers no row. In DELTA form item ``i`` is row ``row start + i``.
+
+A batch holds at most 2^32 - 1 rows, numbered 0 to 2^32 - 2. Rows of a
+segment at 2^32 - 1 or beyond are never selected, and the segment counts as
+an error.
+
+Segments of one column reach the engine in row order within a batch. Rows
+of a segment that lie before rows the lane has already passed are compared
+only with the ranges still queued (see `Merge rule`_).
+
+Steering and drops. A segment for a disabled lane, or with a ``seg_tdest``
+of ``N_LANES`` or more, is accepted and dropped through its ``seg_tlast``,
+and counts once in ``DROPS``. Beats are accepted in order at up to one a
+cycle while the lane that the current segment names has room, so a full lane
+holds ``seg_tready`` low for every column.
+
+Segment errors. A lane counts one error in its ``ERRORS`` counter for each
+segment that has any of these faults, and goes on with the next segment:
+
+- an invalid encoding: the segment gives no rows,
+- a run count of 0: every payload beat is an extra beat,
+- missing runs (``seg_tlast`` before the run count is reached): the missing
+  runs are empty, and an unpaired value beat of a RUN segment gives no run,
+- extra beats (payload beats beyond those the run count needs): they are
+  dropped,
+- rows at or beyond 2^32 - 1.
+
+A segment in error still ends on its ``seg_tlast``, and its last flag still
+closes the column's batch.
+
+Selection input
+---------------
+
+Valid/ready slave on the north edge, in the ``clk`` domain.
+
+================== ========= ==================================================
+Port               Direction Description
+================== ========= ==================================================
+``sel_valid``      in        Word valid
+``sel_ready``      out       Word accepted when high with ``sel_valid``
+``sel_data[63:0]`` in        ``{skip[31:0], take[31:0]}``
+``sel_last``       in        Last word of a batch
+================== ========= ==================================================
+
+The decoder keeps a row cursor that is 0 at the start of every batch. A word
+selects the rows ``[cursor + skip, cursor + skip + take)`` and moves the
+cursor to the end of that range. A word with ``take = 0`` selects nothing and
+only moves the cursor. A word whose range would end past row 2^32 - 1 counts
+once in ``SEL_ERRORS``, its range is cut to end at 2^32 - 1 (empty if it
+starts there), and the cursor stays at 2^32 - 1 for the rest of the batch.
+Each non-empty range goes to every enabled lane, in order. The word with
+``sel_last`` is processed as any other word, then a batch-end entry goes to
+every enabled lane, even when the batch selected no row, and the cursor
+returns to 0. Disabled lanes get nothing.
+
+Merge rule
+----------
+
+Each lane walks its runs and its ranges with two pointers. A DELTA payload
+beat counts as one run of up to 8 rows with a value per row. For the current
+run ``[rs, re]`` and the current range ``[lo, hi]`` (inclusive rows):
+
+1. An empty run is passed over.
+2. If ``hi < rs``, the range is passed over (and leaves the queue).
+3. Else if ``re < lo``, the run is passed over.
+4. Else the rows ``[max(rs, lo), min(re, hi)]`` survive. Then the run is
+   passed over if ``re < hi``, the range if ``hi < re``, and both if equal.
+
+Batches pair up. When the current range is a batch-end entry, every
+remaining run of the column's batch (up to the end of the segment whose last
+flag is set) is passed over. When the segment with the last flag has ended
+and ranges of the batch remain, they are passed over up to the batch-end
+entry. When both sides have reached the batch end, the batch-end entry leaves
+the queue and the next batch starts. Segments without the last flag end
+without moving the range pointer.
+
+Output
+------
+
+AXI4-Stream master on the east edge, in the ``clk`` domain.
+
+================== ========= =========================================================
+Port               Direction Description
+================== ========= =========================================================
+``out_tvalid``     out       Beat valid
+``out_tready``     in        Beat taken when high with ``out_tvalid``
+``out_tdata[511]`` out       16 dense values or 8 run records
+``out_tkeep[63:0]`` out      Byte enables, contiguous from byte 0
+``out_tdest[2:0]`` out       Column (lane) of the beat
+``out_tuser``      out       1 for run records, 0 for dense values
+``out_tlast``      out       Last beat of a segment's output
+================== ========= =========================================================
+
+Every surviving row of a DELTA segment, and of a RUN segment in dense form,
+leaves as one 32-bit value, value ``k`` of a beat in ``tdata[32k+31:32k]``.
+A RUN segment in run form (``CTRL.RUNFORM`` = 1) sends one record for each
+surviving intersection, record ``k`` of a beat in ``tdata[64k+63:64k]`` as
+``{value[31:0], count[31:0]}``, where count is the number of rows in the
+intersection. ``tkeep`` has 4 bits set for each value or 8 for each record.
+Bytes past ``tkeep`` are unspecified.
+
+A beat holds entries of one segment only. How entries are packed into beats
+is free within these rules: a beat closes when it is full, when its
+segment's output ends, and, for a segment's first beat, one cycle after its
+first entry, partial if need be. ``out_tlast`` is set on the beat that
+carries a segment's last entry. When that beat has already left without
+``out_tlast``, an empty beat (``tkeep = 0``, ``out_tlast = 1``) follows it. A
+segment with no surviving row sends nothing.
+
+Within one column, beats leave in segment order and entries in row order.
+Between columns the order is free. When several lanes have output, they
+share the port round-robin: a lane that is always ready to send receives
+1/k of the beats while k lanes are, within 5% over any 1,000 cycles.
+
+``out_tvalid`` stays high until the beat is taken, with its data unchanged,
+as AXI4-Stream requires.
+
+APB slave
+---------
+
+APB4 slave on the south edge, in the ``pclk`` domain.
+
+===================== ========= ===========================================
+Port                  Direction Description
+===================== ========= ===========================================
+``apb_psel``          in        Select
+``apb_penable``       in        Access phase
+``apb_pwrite``        in        Write when high
+``apb_paddr[11:0]``   in        Byte address
+``apb_pwdata[31:0]``  in        Write data
+``apb_pstrb[3:0]``    in        Write byte strobes
+``apb_pprot[2:0]``    in        Protection, accepted and not decoded
+``apb_prdata[31:0]``  out       Read data, 0 when ``apb_pslverr`` is set
+``apb_pready``        out       End of the access phase
+``apb_pslverr``       out       The access failed and had no effect
+===================== ========= ===========================================
+
+Registers in the ``pclk`` domain (``CTRL``, ``LANE_MASK``, ``REVISION``)
+complete with ``apb_pready`` in the first access cycle. Every other register
+lives in the ``clk`` domain and is read through a four-phase handshake, so
+its access phase takes several ``pclk`` cycles. Such a read that meets a core
+reset, before or during its handshake, ends with ``apb_pslverr`` and leaves
+nothing pending. An address outside the map, an address with
+``apb_paddr[1:0]`` not 0, and a write to a read-only register end with
+``apb_pslverr`` and change nothing.
+
+================ ======= ==== =========== =====================================
+Offset           Name    Type Reset       Fields
+================ ======= ==== =========== =====================================
+``0x000``        CTRL    RW   0           [0] ENABLE, [1] RUNFORM
+``0x004``        LANE_MASK RW all ones    [N_LANES-1:0] lane enables
+``0x008``        STATUS  RO   (core)      see below
+``0x00C``        REVISION RO  0x00000100  Revision of the RTL
+``0x010``        DROPS   RO   0 (core)    Segments dropped for their tdest
+``0x014``        SEL_ERRORS RO 0 (core)   Selection words that overran a batch
+``0x100 + 0x20 L + 4 k`` lane L RO 0 (core) Lane counter k, table below
+================ ======= ==== =========== =====================================
+
+Writes honour ``apb_pstrb``. ``STATUS`` fields:
+
+===== ========== ==========================================================
+Bit   Name       Meaning
+===== ========== ==========================================================
+0     ENABLED    ENABLE as the core applies it
+1     RUNFORM    RUNFORM as the core applies it
+2     PENDING    A control change waits for a batch boundary
+3     BUSY       Some lane or queue holds work
+4     STALL      Ranges wait on a full lane that holds no segment (the
+                 stripe rule is broken); cleared by a core reset
+15:8  MASK       LANE_MASK as the core applies it
+===== ========== ==========================================================
+
+Lane counters, 32 bits, wrapping, cleared by a core reset:
+
+=== ============= ====================================================
+k   Name          Counts
+=== ============= ====================================================
+0   SEGMENTS      Segments the lane received
+1   INTERSECTIONS Non-empty run and range intersections retired
+2   OUT_BEATS     Output beats the lane sent, empty ``out_tlast`` beats too
+3   ERRORS        Segments in error (see `Segment input`_)
+4   CLASHES       Cycles in which the payload reader waited on a bank write
+5   BATCHES       Batch-end entries the lane received
+=== ============= ====================================================
+
+Control changes
+---------------
+
+``ENABLE`` = 0 closes both input ports: ``seg_tready`` and ``sel_ready`` stay
+low, and queued work still drains to the output. When the engine is
+disabled and idle, a write to ``CTRL`` or ``LANE_MASK`` takes effect at once.
+
+While the engine is enabled, a new value of ``ENABLE``, ``RUNFORM`` or
+``LANE_MASK``, and the defaults after an APB reset, wait as a pending change
+(``STATUS.PENDING``) for a batch boundary common to both streams, and the
+old values stay in use until then. While a change is pending:
+
+- the selection port accepts words only while a batch is open on it, or
+  while some enabled lane has accepted a segment of a batch that the
+  selection has not yet closed, so every batch that has begun on either side
+  is completed,
+- the segment port accepts a new segment only for a batch that the selection
+  has already opened or closed and that its lane has not yet finished, and
+  holds ``seg_tready`` low otherwise; a segment that has begun always
+  completes.
+
+The boundary is reached when no batch is open on the selection side, every
+enabled lane has received the last segment of every batch the selection has
+closed, and every lane has drained. Then the new values apply at once and
+the ports reopen under them. A change that would apply the values already in
+use clears without effect.
+
+For example, with ``LANE_MASK`` = 0x01 the predicate engine may already have
+sent batch 1's ranges to lane 0 when software writes 0x03. The mask stays
+0x01 until lane 0 has finished batch 1. A batch-1 segment for column 1 that
+arrives meanwhile is dropped and counted in ``DROPS``, and batch 2 begins on
+both lanes.
+
+Stripe rule
+-----------
+
+Within a batch every stripe covers one row span, the segments of every
+enabled column cover that whole span in at most 64 payload beats, and all of
+stripe ``s`` is sent before any beat of stripe ``s + 1``. Under this rule the
+engine cannot deadlock. When it is broken, the engine may stall: ranges wait
+for a lane whose range queue is full while that lane holds no segment, and
+``STATUS.STALL`` is set. No data is lost, and a core reset clears the stall.
+
+Contention
+----------
+
+================================= ===============================================
+Case                              Outcome
+================================= ===============================================
+Payload write and read on a bank  The write wins and the read waits one cycle
+                                  (counted in ``CLASHES``); the order of beats
+                                  is kept
+Several lanes with output         Round-robin share of the output port
+APB write while the engine runs   Applied as a pending change at the next
+                                  common batch boundary
+Core counter read in a core reset ``apb_pslverr``, ``apb_prdata`` = 0
+Segment for a disabled lane       Dropped through its ``seg_tlast``, ``DROPS``
+================================= ===============================================
+
+Lane partition ports
+--------------------
+
+``sge_lane`` is hardened once and placed ``N_LANES`` times. Every port lies on
+its spine edge, and every port is driven and sampled by a register on both
+sides of the boundary, so no combinational path crosses it.
+
+==================== ========= ================================================
+Port                 Direction Description
+==================== ========= ================================================
+``clk``              in        Core clock
+``rst_n``            in        Synchronous reset, active low, from the top
+``seg_valid``        in        Segment beat valid
+``seg_data[255:0]``  in        Segment beat
+``seg_last``         in        ``seg_tlast`` of the beat
+``seg_hdr_credit``   out       One pulse per header entry freed
+``seg_pay_credit``   out       One pulse per payload entry freed
+``rng_valid``        in        Range entry valid
+``rng_data[63:0]``   in        ``{hi[31:0], lo[31:0]}``, inclusive rows
+``rng_last``         in        Batch-end entry (then ``lo`` > ``hi``)
+``rng_credit``       out       One pulse per range entry freed
+``out_valid``        out       Output beat valid
+``out_ready``        in        Output beat taken with ``out_valid``
+``out_data[511:0]``  out       Output beat data
+``out_keep[63:0]``   out       Output byte enables
+``out_last``         out       Last beat of a segment
+``out_runform``      out       Beat holds run records
+``sts_sel[2:0]``     in        Counter select
+``sts_data[31:0]``   out       Selected counter, valid 3 cycles after a change
+``sts_idle``         out       The lane holds no work
+``cfg_runform``      in        Output form of RUN segments
+``scan_en``          in        Scan shift enable
+``test_mode``        in        Test mode
+``scan_in[3:0]``     in        Scan chain inputs
+``scan_out[3:0]``    out       Scan chain outputs
+==================== ========= ================================================
+
+The lane frames segments itself: the first beat after a reset or after a beat
+with ``seg_last`` is a header. It holds 64 headers, 128 payload beats and 64
+ranges, and the top sends a header, payload beat or range only against a
+credit of its kind. ``cfg_runform`` changes only while ``sts_idle`` is high.
