@@ -8,7 +8,8 @@ dense values or as run records. This document specifies what is seen at the
 top-level ports, at the APB registers and at the lane partition's ports. It is
 written so that a testbench and a reference model can be built from it alone.
 
-Eight identical lanes (``N_LANES`` in ``sge_pkg``) each process one column.
+Identical lanes (``N_LANES`` in ``sge_pkg``, 8 planned, 6 to 8 allowed) each
+process one column.
 Lane ``L`` is column ``L``, and every segment and output beat names its
 column in ``tdest``.
 
@@ -49,15 +50,15 @@ Segment input
 
 AXI4-Stream slave on the west edge, in the ``clk`` domain.
 
-================== ========= =====================================================
-Port               Direction Description
-================== ========= =====================================================
-``seg_tvalid``     in        Beat valid
-``seg_tready``     out       Beat accepted when high with ``seg_tvalid``
-``seg_tdata[255]`` in        Header or payload beat
-``seg_tdest[2:0]`` in        Column of the segment, read on its header beat
-``seg_tlast``      in        Last payload beat of the segment
-================== ========= =====================================================
+==================== ========= =====================================================
+Port                 Direction Description
+==================== ========= =====================================================
+``seg_tvalid``       in        Beat valid
+``seg_tready``       out       Beat accepted when high with ``seg_tvalid``
+``seg_tdata[255:0]`` in        Header or payload beat
+``seg_tdest[2:0]``   in        Column of the segment, read on its header beat
+``seg_tlast``        in        Last payload beat of the segment
+==================== ========= =====================================================
 
 A segment is one header beat followed by 1 to 64 payload beats, with
 ``seg_tlast`` on the last payload beat. The first beat after a reset and the
@@ -172,17 +173,17 @@ Output
 
 AXI4-Stream master on the east edge, in the ``clk`` domain.
 
-================== ========= =========================================================
-Port               Direction Description
-================== ========= =========================================================
-``out_tvalid``     out       Beat valid
-``out_tready``     in        Beat taken when high with ``out_tvalid``
-``out_tdata[511]`` out       16 dense values or 8 run records
-``out_tkeep[63:0]`` out      Byte enables, contiguous from byte 0
-``out_tdest[2:0]`` out       Column (lane) of the beat
-``out_tuser``      out       1 for run records, 0 for dense values
-``out_tlast``      out       Last beat of a segment's output
-================== ========= =========================================================
+==================== ========= =========================================================
+Port                 Direction Description
+==================== ========= =========================================================
+``out_tvalid``       out       Beat valid
+``out_tready``       in        Beat taken when high with ``out_tvalid``
+``out_tdata[511:0]`` out       16 dense values or 8 run records
+``out_tkeep[63:0]``  out       Byte enables, contiguous from byte 0
+``out_tdest[2:0]``   out       Column (lane) of the beat
+``out_tuser``        out       1 for run records, 0 for dense values
+``out_tlast``        out       Last beat of a segment's output
+==================== ========= =========================================================
 
 Every surviving row of a DELTA segment, and of a RUN segment in dense form,
 leaves as one 32-bit value, value ``k`` of a beat in ``tdata[32k+31:32k]``.
@@ -195,9 +196,13 @@ Bytes past ``tkeep`` are unspecified.
 A beat holds entries of one segment only. How entries are packed into beats
 is free within these rules: a beat closes when it is full, when its
 segment's output ends, and, for a segment's first beat, one cycle after its
-first entry, partial if need be. ``out_tlast`` is set on the beat that
-carries a segment's last entry. When that beat has already left without
-``out_tlast``, an empty beat (``tkeep = 0``, ``out_tlast = 1``) follows it. A
+first entry, partial if need be. ``out_tlast`` marks the end of a segment's
+output. It is set on the beat that carries the segment's last entry when
+the lane knows by then that no later row of the segment survives. Otherwise
+that beat leaves without it, and an empty beat (``tkeep = 0``,
+``out_tlast = 1``) follows once the segment ends. For example, a DELTA
+segment of 64 rows with the single range [0, 8) sends one beat of 8 values
+long before its last payload beat is read, and then the empty beat. A
 segment with no surviving row sends nothing.
 
 Within one column, beats leave in segment order and entries in row order.
@@ -237,17 +242,17 @@ nothing pending. An address outside the map, an address with
 ``apb_paddr[1:0]`` not 0, and a write to a read-only register end with
 ``apb_pslverr`` and change nothing.
 
-================ ======= ==== =========== =====================================
-Offset           Name    Type Reset       Fields
-================ ======= ==== =========== =====================================
-``0x000``        CTRL    RW   0           [0] ENABLE, [1] RUNFORM
-``0x004``        LANE_MASK RW all ones    [N_LANES-1:0] lane enables
-``0x008``        STATUS  RO   (core)      see below
-``0x00C``        REVISION RO  0x00000100  Revision of the RTL
-``0x010``        DROPS   RO   0 (core)    Segments dropped for their tdest
-``0x014``        SEL_ERRORS RO 0 (core)   Selection words that overran a batch
-``0x100 + 0x20 L + 4 k`` lane L RO 0 (core) Lane counter k, table below
-================ ======= ==== =========== =====================================
+========================= ========== ==== ============ ======================================
+Offset                    Name       Type Reset        Fields
+========================= ========== ==== ============ ======================================
+``0x000``                 CTRL       RW   0            [0] ENABLE, [1] RUNFORM
+``0x004``                 LANE_MASK  RW   all ones     [N_LANES-1:0] lane enables
+``0x008``                 STATUS     RO   (core)       See below
+``0x00C``                 REVISION   RO   0x00000100   Revision of the RTL
+``0x010``                 DROPS      RO   0 (core)     Segments dropped for their tdest
+``0x014``                 SEL_ERRORS RO   0 (core)     Selection words that overran a batch
+``0x100 + 0x20 L + 4 k``  lane L k   RO   0 (core)     Counter k of lane L, table below
+========================= ========== ==== ============ ======================================
 
 Writes honour ``apb_pstrb``. ``STATUS`` fields:
 
@@ -280,8 +285,9 @@ Control changes
 ---------------
 
 ``ENABLE`` = 0 closes both input ports: ``seg_tready`` and ``sel_ready`` stay
-low, and queued work still drains to the output. When the engine is
-disabled and idle, a write to ``CTRL`` or ``LANE_MASK`` takes effect at once.
+low, and queued work still drains to the output. While the engine is
+disabled, a write to ``CTRL`` or ``LANE_MASK`` takes effect as soon as every
+lane has drained, which is at once when the engine is idle.
 
 While the engine is enabled, a new value of ``ENABLE``, ``RUNFORM`` or
 ``LANE_MASK``, and the defaults after an APB reset, wait as a pending change

@@ -1,0 +1,221 @@
+Rivanna-SGE plan review
+=======================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who had only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets, and each row below is a fault shown
+with its failing case. Cases R1 to R12 come from that review and S1 to S5
+from a second review of the plan. Cases T1 to T4 were found later, while the
+plan was written out in full. Every case was accepted, and the plan or the
+Interface specification now carries the fix.
+
+No bench run, run of our own scripts or layout run is recorded yet, so every
+test or run in the last column is planned. Bench runs are named as in the
+plan's section Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - High
+     - A batch with no selected row, or one that ends in a skip, yields only
+       an empty range, which the decoder drops together with its
+       ``sel_last``. The lane then pairs batch 1's ranges with batch 0's
+       rows, emits unselected rows, and loses or hangs on batch 1. A range
+       ending at row 2^32 - 1 wraps its hi to 0.
+     - Every ``sel_last`` puts a batch-end entry (lo > hi) into each enabled
+       lane's range queue, and the merge pairs it with the header's
+       last-of-batch flag. A batch holds at most 2^32 - 1 rows, and a word
+       that overruns it is an error.
+     - Bench runs batches and random
+   * - R2
+     - High
+     - A three-column query on 8 lanes. Lanes 3 to 7 get no segments and
+       never return range credits, so after 64 ranges the broadcast stops,
+       and the segment stream behind it.
+     - A lane-enable mask. The decoder waits only for enabled lanes, and
+       disabled lanes take nothing. The stripe rule requires every enabled
+       column to cover every stripe.
+     - Bench run mask
+   * - R3
+     - High
+     - In run form the first beat waits for 8 records. Eight runs under one
+       range take 23 cycles, and one-row runs in dense form 31, against 18.
+     - A segment's first beat closes one cycle after its first entry,
+       partial if need be.
+     - Bench run latency
+   * - R4
+     - Medium
+     - One-beat segments every other cycle meet the reader on its own bank
+       each time. The writer wins, so the lane drains at half rate.
+     - In a cycle with no write the reader reads both banks into a two-beat
+       buffer.
+     - Bench run bank, ``CLASHES``
+   * - R5
+     - Medium
+     - With lanes 0, 6 and 7 busy, hops that weight by position give lane 0
+       half the output and lanes 6 and 7 a quarter each, where round-robin
+       gives a third each.
+     - A registered request vector along the spine, and hops that weight by
+       requesting lanes.
+     - Bench run share
+   * - R6
+     - High
+     - A core reset during a counter read leaves the request up and
+       ``apb_pready`` low for the whole reset, or returns 0 without
+       ``apb_pslverr``, or mixes old and cleared bits.
+     - ``rst_n`` is synchronized into ``pclk`` and such a read ends with
+       ``apb_pslverr``. The read's hold register has no reset.
+     - Bench run core_reset
+   * - R7
+     - High
+     - An APB reset alone leaves the core's copy of ``ENABLE`` at 1, and a
+       forced stop in mid-segment or mid-batch leaves a lane waiting
+       forever.
+     - ``presetn`` is synchronized into ``clk`` and brings the defaults to
+       the core. How they apply was changed by S3.
+     - Bench run apb_reset
+   * - R8
+     - High
+     - A segment whose beats disagree with its run count, a run count of 0
+       or an unknown encoding shifts the lane's framing, and every later
+       segment is wrong until reset. A ``seg_tdest`` of 6 or 7 with 6 lanes
+       waits forever.
+     - ``seg_tlast`` is stored beside the banks and a segment ends on it.
+       Mismatches are counted errors (missing runs are empty, extra beats
+       are dropped). A bad or disabled ``seg_tdest`` is dropped through its
+       ``seg_tlast`` and counted.
+     - Bench run errors
+   * - R9
+     - High
+     - At about 1.6 W/mm2 (2.2 over the lane rows), one feed point per bump
+       reads 2.8 to 3.7% in the top alone, over its share and over the 3%
+       total.
+     - Each bump is a row of feed points along its pad on the M9 straps. The
+       shares are 0.8% for the lane and 2.2% for the top.
+     - Sign-off IR drop at both levels, IR-sum script
+   * - R10
+     - Medium
+     - Lane views written with a driving cell on ``clk``, or with several
+       corners in one session, read hold about 23 ps better than flat
+       timing, over about 4,500 lane-to-top endpoints.
+     - Views per corner, each in a session of its own, from constraints
+       without a driving cell. Flat timing is the reference, and the lane
+       keeps 6 ps of hold margin on its port paths.
+     - Flat-timing script at SS and FF, against the top's sign-off
+   * - R11
+     - Medium
+     - About 686 SRAM inputs per lane need hold buffers (about 3,400 cells),
+       which the synthesis count and the utilization leave out, so 8 lanes
+       land near 233,000 cells as placed.
+     - ``N_LANES`` is chosen on the count as placed. The SRAM clock pins are
+       hung on the register tree after it is built.
+     - Trial synthesis and placement record, with cells as placed per level
+   * - R12
+     - Medium
+     - With 6 lanes of 100 x 90 um the top is 1.4:1, not 2:1.
+     - The lane's aspect ratio is chosen with ``N_LANES`` (about
+       126 x 76 um for 6).
+     - Floorplan checker, channels script
+   * - S1
+     - High
+     - A dense DELTA segment of 64 rows under the single range [0, 8). Its
+       first beat leaves with rows 0 to 7 one cycle after its first entry,
+       before the lane knows that no later row survives, so no beat of the
+       segment carries ``out_tlast``.
+     - An empty beat (``tkeep`` 0, ``out_tlast`` 1) follows when the
+       segment's last beat has already left without ``out_tlast``. A segment
+       with no surviving row sends nothing. Fixed in the Interface
+       specification, section Output, and in the trim unit.
+     - Bench run tlast
+   * - S2
+     - High
+     - ``LANE_MASK`` goes from 0x01 to 0x03 after batch 1's ranges have gone
+       to lane 0 alone. Applied at once, lane 1 takes batch-1 segments with
+       no batch-1 ranges and pairs its data with batch 2's ranges.
+     - Control changes apply only at a batch boundary common to both
+       streams (Interface specification, section Control changes).
+     - Bench run mask
+   * - S3
+     - High
+     - An APB reset in mid-stripe. The segment port closes, the lanes without
+       data fill their range queues and stop the broadcast, and lane 0 never
+       gets the rest of its ranges, so the accepted segments hang.
+     - The APB reset's defaults are a pending change under the same rule, so
+       the segment port stays open for batches already begun.
+     - Bench run apb_reset
+   * - S4
+     - Medium
+     - With coalescing, a RUN segment whose first two surviving runs both
+       have value 5 gives one record or two, depending on whether a stall
+       lets the first beat close before the second run arrives. The records
+       and the merge count depend on stalls.
+     - Not built yet (revision coalesce). The rule is in the plan, section
+       Revisions: merging depends on the data only, the first beat carries
+       exactly the segment's first record, merging starts after it, and a
+       later beat closes only when its last record cannot grow any more. A
+       lane counter counts merges.
+     - Planned for the coalesce revision, random run with and without
+       stalls giving the same beats
+   * - S5
+     - Medium
+     - Counted from the clock port, the output budget of 445 ps also has to
+       hold the clock insertion delay to the ``out_*`` flops at the far east
+       end of the top.
+     - Port budgets count from the mean clock arrival at the registers, as
+       the sign-off measures them, and its clock check holds the port
+       registers within 5% or 30 ps of that mean. The ``sel_ready`` flop
+       stays at the north edge beside its port. The rule is in the plan
+       (Budgets, Timing), and the top's clock tree is not built yet.
+     - The top's sign-off timing at its first routed run
+   * - T1
+     - High
+     - The top's segment input leaves reset as soon as the synchronizer
+       releases, and the lanes two stages later. A header held valid from
+       the first cycle after release is accepted and forwarded to a lane
+       still in reset, so it is lost and the lane frames the first payload
+       beat as a header.
+     - Every core flop takes its reset from the same pipeline depth, and the
+       port handshake outputs are also gated by the synchronizer's output,
+       so they drop at once and release with the lanes (plan, Reset
+       pipeline).
+     - Bench run core_reset, four-state reset simulation
+   * - T2
+     - Medium
+     - The ``pclk`` copy of ``rst_n`` built as a plain two-flop
+       synchronizer. A core reset of the minimum 16 cycles (15 ns) during a
+       counter read is acted on in ``pclk`` 20 to 30 ns after it starts,
+       while the core leaves reset about 19 ns after. The core answers the
+       interrupted read's request, which is still up, and its acknowledge
+       completes the next read, of another address, with the wrong counter.
+     - The ``pclk`` copy of ``rst_n`` asserts asynchronously, so the request
+       falls within about 10 ns, while the core leaves reset about 19 ns
+       after ``rst_n`` falls at the earliest (plan, Clocks and resets).
+     - Bench run core_reset, with a minimum-length reset in a handshake and
+       a read of another counter right after it
+   * - T3
+     - Medium
+     - The plan gave no keep-out around the macros. With the flow's stock
+       halo of 10 um, the four macros of a lane of about 106 x 89 um block about
+       2,590 um2 around them and leave about 2,780 um2 for 2,700 um2 of
+       logic, before the hold buffers and the scan swap add about 560 um2.
+     - A keep-out of 2 um around every macro, which leaves about 4,830 um2,
+       67% full (estimate) (plan, Floorplan).
+     - Floorplan checker, the lane's first placement
+   * - T4
+     - Medium
+     - Pin counts against their edges at the pin placer's default spacing of
+       two tracks. The 621 pins of the lane's east half (output, status,
+       configuration, scan out) on M5 need 59.6 um of the 41.7 um between
+       the middle and the range register file. The top's 583 output pins on
+       M4 need 56.0 um of the 50 um spine end.
+     - Pins may take consecutive tracks, 868 on each lane half and 1,041 at
+       each spine end, and the pin scripts place every pin themselves (plan,
+       Pins).
+     - Floorplan checker, the first floorplan of each level

@@ -1,0 +1,807 @@
+Rivanna-SGE design plan
+=======================
+
+Rivanna-SGE filters compressed column segments on their way from the flash
+data path to the host. Segment beats arrive on a 256-bit stream, each segment
+is decoded into runs of values, the runs are intersected with the row ranges
+that a selection stream names, and the surviving rows leave on a 512-bit
+stream as dense values or as run records. ``N_LANES`` identical lanes
+(default 8) do the work, one column each. The top around them steers input
+beats by column, decodes and broadcasts the selection, gathers lane output
+and holds the APB registers. The block is closed in ASAP7 at 943 ps
+(1.06 GHz).
+
+This plan is the block's specification. What is seen at the top-level ports,
+the registers and the lane's ports is specified in the Interface
+specification, and is not repeated here.
+
+Function
+--------
+
+Each lane retires one run-range intersection and rebuilds eight values per
+cycle. The engine takes one 256-bit beat and emits one 512-bit beat per cycle.
+
+The formats are given in the Interface specification:
+
+- A segment is a header beat (base, row start, run count, encoding and a
+  last-of-batch flag) followed by 1 to 64 payload beats (section Segment
+  input). RUN payload comes in beat pairs of 8 value deltas and 8 run
+  lengths. DELTA payload holds 8 value deltas, one row each. Values are a
+  prefix sum of the deltas on a running base.
+- A selection word ``{skip, take}`` becomes the range
+  ``[cursor + skip, cursor + skip + take)``, and every ``sel_last`` puts a
+  batch-end entry (lo > hi) into each enabled lane's range queue, even for a
+  batch with no range (section Selection input).
+- The lane pairs runs with ranges as the section Merge rule gives, and ends
+  a batch when both sides have reached its end.
+- Output beats carry 16 dense values or 8 run records ``{value, count}``
+  (section Output). DELTA segments are always dense, and RUN segments use
+  run form while ``CTRL.RUNFORM`` is 1.
+- While the engine runs, register writes take effect at a batch boundary
+  common to both input streams (section Control changes), and segments must
+  follow the section Stripe rule.
+
+Two small examples show the formats. A DELTA segment with row start 100,
+base 7 and deltas 1, 1, 2 holds the values 8, 9 and 11 at rows 100 to 102.
+With the range [101, 103) queued, the lane sends 9 and 11 as two dense
+values. A RUN segment
+from row 0 with runs (value 5, length 10) and (value 6, length 4), under the
+range [8, 12), gives the records {5, 2} and {6, 2} in run form.
+
+Lane
+----
+
+The lane is hardened once and placed ``N_LANES`` times. Its units, in
+data-flow order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Unit
+     - Module
+     - Work per cycle
+   * - Intake
+     - ``sge_intake``
+     - Accepts one beat, frames it as a header or a payload beat, and writes
+       it into its queue
+   * - Header queue
+     - ``sge_header``
+     - Holds 64 headers in the 128x64 register file, with a bypass when the
+       queue is empty, and returns a credit for each header it pops
+   * - Payload queue
+     - ``sge_payload``
+     - Two single-port 64x256 banks used ping-pong, 128 beats in all, and a
+       128-entry flop column that keeps each beat's ``seg_tlast``
+   * - Delta
+     - ``sge_delta``
+     - Rebuilds 8 values and 8 run ends per beat in two stages, the 8-wide
+       prefix sum and then the running base and row cursor
+   * - Range queue
+     - ``sge_ranges``
+     - Holds 64 ``{hi, lo}`` entries from the top in the 64x64 register file
+   * - Merge
+     - ``sge_merge``
+     - Compares the current run with the current range, emits the overlap,
+       and advances the run pointer, the range pointer or both
+   * - Trim
+     - ``sge_trim``
+     - Splits surviving intersections into 8 dense values or one run record,
+       and packs them into 512-bit beats
+   * - Status
+     - ``sge_lane_status``
+     - Counters of the lane, selected by ``sts_sel``
+
+Consecutive payload beats alternate banks, so the writer and the reader
+normally use opposite banks. On a clash the write wins and the read waits one
+cycle (counted in ``CLASHES``). In a cycle with no write, the reader reads
+both banks into a two-beat buffer, so a backlog still drains at one beat a
+cycle. A segment ends on its stored ``seg_tlast``, which keeps the lane's
+framing right when the beats disagree with the run count. A DELTA beat counts
+as one span of 8 rows, so a range that covers it retires in one intersection.
+
+Three loops set the lane's timing, and their structure is fixed in the RTL
+from the first synthesis:
+
+- The merge loop computes the comparisons for the next run and the next range
+  ahead of time and selects them with the decision. The decision is
+  replicated before it fans out to the 256-bit trim muxes.
+- The delta base loop keeps only the 32-bit add of the running base in the
+  cycle.
+- The trim packer is a registered two-stage rotate.
+
+Memories
+~~~~~~~~
+
+Every macro sits behind a wrapper, and so do the clock gates
+(``sge_clock_gate``, an ICGx1 with its test enable) and the synchronizers
+(``sge_sync``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 20 18 24
+
+   * - Queue
+     - Macro
+     - Wrapper
+     - Size (um)
+     - Use
+   * - Header
+     - fakeregfile_128x64
+     - ``sge_rf_128x64``
+     - 8.36 x 33.6
+     - 64 headers of two 64-bit words
+   * - Payload
+     - fakeram7_64x256, two
+     - ``sge_sram_64x256``
+     - 33.25 x 46.8 each
+     - 128 beats, ping-pong
+   * - Ranges
+     - fakeregfile_64x64
+     - ``sge_rf_64x64``
+     - 8.36 x 28.0
+     - 64 ranges
+
+Both clocks of each register file are ``clk``, and the write masks are tied to
+all ones. We write our own macro models, because the platform's are missing or
+have the wrong ports. The macros have a typical timing view only (218 ps
+clock-to-output, 50 ps setup and hold on every input), which the sign-off
+derates by 10% at every corner. Slack on paths through the macros is
+therefore an estimate.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Unit
+     - Module
+     - Work
+   * - Segment input
+     - ``sge_seg_in``
+     - West-edge skid buffer with a registered ``seg_tready``. Steers each
+       segment by ``seg_tdest`` against per-lane header and payload credits,
+       and drops a segment for a disabled lane or a ``seg_tdest`` of
+       ``N_LANES`` or more through its ``seg_tlast``
+   * - Selection decoder
+     - ``sge_sel_decode``
+     - North-edge skid buffer in the centre channel. Turns skip and take into
+       ranges and broadcasts a range when every enabled lane has a range
+       credit
+   * - Gather
+     - ``sge_gather``
+     - A chain along the spine from west to east, one registered hop with a
+       skid buffer at each lane column. The last hop is the output register
+   * - Registers
+     - ``sge_regs``
+     - APB4 slave in the ``pclk`` domain, pending control changes, counter
+       reads
+   * - Clock and reset
+     - ``sge_reset_sync``
+     - Reset synchronizers for both domains and the reset pipeline to the
+       lanes
+
+Every transfer across the lane boundary is registered on both sides.
+Segment beats and ranges flow on credits, and lane output uses valid and
+ready with a skid buffer, so no combinational path crosses the boundary.
+
+A registered request vector (one bit a lane) runs along the gather chain. At
+a hop where u requesting upstream lanes meet m requesting local lanes, the
+local lanes get m of every u + m contested slots. Busy lanes therefore share
+the output round-robin wherever they sit, and an empty slot is always filled.
+A counter read reaches the lanes' counters through a register at each lane
+column, which picks its north or south lane, and a select at the centre.
+
+Under the stripe rule the engine cannot deadlock, because an enabled lane
+whose range queue is full always holds the data that it needs to drain it,
+and a disabled lane takes no ranges. When the rule is broken the engine may
+stall without losing data, ``STATUS.STALL`` is set, and a core reset clears it.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The limit is 18 cycles from a segment's header beat at the west edge to its
+first output beat at the east edge, with the engine idle and the range
+already queued. The worst case is dense output from the westmost lane column:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Header beat ahead of the first payload beat
+     - 1
+   * - Input register and steering
+     - 1
+   * - Spine to the lane's intake register
+     - 1
+   * - Payload bank write, then read
+     - 2
+   * - Delta
+     - 2
+   * - Merge
+     - 2
+   * - Trim, including the lane's output register
+     - 2
+   * - Second half of a dense beat
+     - 1
+   * - Gather, four hops (the last is the output register)
+     - 4
+   * - Total
+     - 16
+
+That leaves two cycles of margin. Run form and short runs keep this latency
+because a segment's first beat closes one cycle after its first entry,
+partial if need be. The latency run measures it (planned).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Domain
+   * - ``clk``
+     - 943 ps
+     - 10 ns
+     - Lanes and the top's datapath
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - APB registers, asynchronous to ``clk``
+
+``clk`` enters from the south edge in the centre channel and branches east
+and west along the spine. Each lane's clock insertion is balanced against the
+top's flops through the lane's timing views. The SRAM clock pins are hung on
+the register tree after the tree is built, which limits the hold buffers on
+their inputs.
+
+Both resets are active low, asserted asynchronously and released through
+synchronizers. The core uses synchronous reset, because ASAP7 has no scan
+flop with an asynchronous reset. Signals cross between the domains at these
+points:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Signal
+     - From
+     - To
+     - Form
+   * - ``rst_n``
+     - pin
+     - ``clk``
+     - Two flops with asynchronous reset, so the reset asserts at once and
+       releases after two edges
+   * - ``presetn``
+     - pin
+     - ``pclk``
+     - As above
+   * - ``rst_n``
+     - pin
+     - ``pclk``
+     - As above. Ends a core counter read with ``apb_pslverr``
+   * - ``presetn``
+     - pin
+     - ``clk``
+     - As above. Raises the defaults as a pending change
+   * - Control update
+     - ``pclk``
+     - ``clk``
+     - Toggle through ``sge_sync``, which qualifies the held ``CTRL`` and
+       ``LANE_MASK`` values
+   * - Counter request
+     - ``pclk``
+     - ``clk``
+     - ``sge_sync``, four-phase
+   * - Counter acknowledge
+     - ``clk``
+     - ``pclk``
+     - ``sge_sync``, qualifies the counter hold register
+
+The reset synchronizers use the library's asynchronous-reset flop, which has
+no scan form, so they stay off the scan chains. In test mode the resets
+follow their pins, so the tester controls them.
+
+The ``pclk`` copy of ``rst_n`` asserts at once, so a counter read that meets
+a core reset drops its request at the next ``pclk`` edge, about 10 ns after
+``rst_n`` falls at most. The core leaves reset only after the minimum pulse
+of 16 cycles, the synchronizer and the pipeline, about 19 ns after ``rst_n``
+falls at the earliest, so it never answers a request that met the reset (plan
+review, case T2). The hold register of a counter read has no reset.
+
+Reset pipeline
+~~~~~~~~~~~~~~
+
+The synchronized core reset reaches each lane through a pipeline of its own,
+two registered stages along the spine, and the top's own logic takes a
+pipeline of the same depth. Every core flop therefore leaves reset in the
+same cycle, and no beat or range is sent to a lane that is still in reset.
+The port handshake outputs (``seg_tready``, ``sel_ready``, ``out_tvalid``)
+also take the synchronizer's output before the pipeline, so they drop in the
+cycle after ``rst_n`` falls and stay low until the pipeline releases (plan
+review, case T1). The minimum ``rst_n`` pulse of 16 cycles covers the
+synchronizer and the pipeline.
+
+What each reset does alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 24 30
+
+   * - Reset
+     - Clears
+     - Keeps
+     - After release
+   * - ``rst_n``
+     - Every queue, pipeline and core counter, ``STATUS.STALL``, the core
+       copies of the control values. A core counter read in progress ends
+       with ``apb_pslverr``
+     - ``CTRL`` and ``LANE_MASK``, which stay readable and writable
+     - The idle core takes the control values at once
+   * - ``presetn``
+     - ``CTRL`` and ``LANE_MASK`` (to their defaults), the APB handshake
+     - All core state, and traffic goes on
+     - The defaults reach the core as a pending change at the next batch
+       boundary common to both streams, so batches already begun complete
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``, each with its own constraints. In
+``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+100 MHz, and every top port has 40% of the shift period. The clock gates'
+test enable is ``scan_en`` or ``test_mode``, so every gated clock runs during
+a shift.
+
+Each lane has 4 scan chains, and the top has 16 at ``scan_in[15:0]`` and
+``scan_out[15:0]``. Top chain 15 holds the top's ``pclk`` flops alone. Chains
+0 to 14 join the lanes' chains and the top's own ``clk`` flops, balanced to
+within about one lane chain. No chain mixes domains or ends on a
+synchronizer's first stage, because that flop's output must go only to the
+second stage.
+
+Synthesis maps plain flops. The scan flops are swapped in after the
+floorplan, and the chains are stitched by location after global placement, so
+the scan ports appear in the layout only. Equivalence is checked in
+functional mode, and a scan shift simulation covers the chains.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane stands in R0 with every pin on its south (spine) edge. The two
+payload banks sit in the north corners with their pin edges facing the centre
+(the west one mirrored). The header register file stands at the west end of
+the south band beside the intake, mirrored so that its pins face east. The
+range register file stands at the east end beside the merge, with its pins
+facing west. The logic fills the channel between the banks and the south
+band, so data runs in a clockwise U, in at the south west, up through the
+banks and out at the south east. Every macro has a keep-out of 2 um (plan
+review, case T3).
+
+The outline follows from 51% utilization, counted as the standard-cell area
+of the base netlist over the core area less the macro area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um2)
+   * - Payload banks, 2 x 33.25 x 46.8
+     - 3,112
+   * - Header register file, 8.36 x 33.6
+     - 281
+   * - Range register file, 8.36 x 28.0
+     - 234
+   * - Macros
+     - 3,627
+   * - Logic, 24,000 cells at about 0.11 um2 (estimate)
+     - 2,700
+   * - Core at 51% (3,627 + 2,700 / 0.51)
+     - 8,921
+
+The floorplan script shapes that core so that the top comes out at 2:1, adds
+a margin of about 1 um for the rings, and rounds the die up to the site and
+track grid. At the estimate this gives a lane of 105.8 x 88.6 um for 7 or 8
+lanes and 125.7 x 75.6 um for 6 (50.3% and 49.3% after rounding). At RTL
+freeze the script takes the base netlist's real area, and the outline is
+fixed from then on. In the 8-lane outline the banks leave a 37.6 um channel
+between them and a south band 39.6 um high, which takes either register file.
+After the keep-outs about 4,830 um2 remain for cells. The scan swap (about
+0.07 um2 more per flop, on about 5,000 flops) and the hold buffers (about
+200 um2) bring that area to about 67% full (estimate).
+
+Top
+~~~
+
+The lanes stand in two rows of ``ceil(N_LANES/2)``. Lane L sits in column
+L/2, the even lanes in the north row in R0 and the odd ones in the south row
+mirrored about x, so every lane's pins face the spine between the rows. With
+7 lanes the east slot of the south row stays empty. Lanes of a row are 10 um
+apart (12 um at most), and the channel check measures these gaps. The spine
+is the routing region between the rows, sized from its wires.
+
+The spine carries about 930 east-west wires at its busiest point, namely the
+segment bus (264), the gather chain (532), the ranges (70), and the status,
+credit and reset wires. They run on the two horizontal layers that the top
+has under M7. The platform's technology LEF and track definitions give M4 a
+48 nm pitch and M6 a 64 nm pitch, which is 20.8 + 15.6 = 36.5 tracks per um.
+At 60% of the tracks, 930 wires need 930 / (0.6 x 36.5) = 42.5 um. We set the
+spine at 50 um, and the rest leaves room for the via stacks from the power
+mesh and for pin access to the hop registers.
+
+Each lane column takes its lane's width and one 10 um channel, and the height
+is two lanes, the spine and 5 um of edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Lanes
+     - Width
+     - Height
+   * - 8 or 7
+     - 4 x (105.8 + 10) = 463 um
+     - 2 x 88.6 + 50 + 5 = 232 um (2.0:1)
+   * - 6
+     - 3 x (125.7 + 10) = 407 um
+     - 2 x 75.6 + 50 + 5 = 206 um (2.0:1)
+
+The segment input pins sit at the spine's west end and the output pins at its
+east end. The selection ports sit at the north edge of the centre channel
+(between the second and third lane columns, or the first and second with 6
+lanes), and the APB, clock, reset and test ports at its south edge, with the
+clocks in the middle where the trees start.
+
+Pins
+~~~~
+
+Pins may take consecutive tracks of their layer, and no lane pin sits under
+a register file. The lane's west half holds the segment, range and scan-in
+pins and ``rst_n``, and its east half the output, status, configuration and
+scan-out pins, with ``clk`` at the middle. In the 8-lane outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 10 10 20 22
+
+   * - Edge
+     - Pins
+     - Layer
+     - Length (um)
+     - Tracks
+   * - Lane, west half
+     - 334
+     - M5
+     - 41.7
+     - 868
+   * - Lane, east half
+     - 621
+     - M5
+     - 41.7
+     - 868
+   * - Top, west end of the spine
+     - 262
+     - M4
+     - 50
+     - 1,041
+   * - Top, east end of the spine
+     - 583
+     - M4
+     - 50
+     - 1,041
+   * - Top, centre channel, north
+     - 67
+     - M5
+     - 10
+     - 208
+   * - Top, centre channel, south
+     - 126
+     - M5
+     - 10
+     - 208
+
+At the pin placer's default spacing of two tracks the lane's east half would
+need 59.6 um and the top's output pins 56.0 um, which is why the pin scripts
+place every pin themselves (plan review, case T4).
+
+Power grid
+~~~~~~~~~~
+
+Lanes route on M1 to M6 and carry their supply pins on M6 straps. The top
+routes on M1 to M7, with M7 over the lanes for north-south wires, and M8 and
+M9 carry the top's mesh down to the lanes' M6 pins.
+
+Budgets
+-------
+
+Cells
+~~~~~
+
+Cells are counted as placed, which means standard cells without fill, taps
+and decap. About 686 SRAM inputs per lane need hold buffers (each bank's 6
+address bits, enable, write enable and 256 data bits, and each register
+file's addresses, enables and 64 data bits, since the write masks are tied).
+The macros' 50 ps hold against a flop's clock-to-output of about 30 ps at FF,
+plus the clock skew to the macro pins, makes that about five buffers on each
+input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item (estimates)
+     - Lane
+     - Top, own
+   * - Logic at synthesis
+     - 24,000
+     - 14,000
+   * - Hold buffers on SRAM inputs
+     - 3,400
+     - 0
+   * - As placed
+     - 27,400
+     - 14,000
+
+``N_LANES`` is set in ``sge_pkg`` after the first synthesis and trial
+placement to the value that brings ``N_LANES`` lanes plus the top, as
+placed, nearest 206,000 cells. At these estimates 8 lanes give about 233,200,
+7 give 205,800 and 6 give 178,400, so 7 is the likely choice (with 28 macros
+in place of 32). The package holds 8 until the trial run, and the floorplan
+scripts take ``N_LANES`` from it.
+
+Timing
+~~~~~~
+
+A register-to-register path at SS has about 800 ps of logic and wire. From
+the 943 ps period we take 28 ps of uncertainty, about 70 ps of flop
+clock-to-output and about 15 ps of setup (LVT flop at SS, from the library's
+tables), which leaves 830 ps, and the 5% late derate brings that to about
+790 ps.
+
+Port budgets count from the mean clock arrival at the port registers, as the
+sign-off measures them (``at_mean_arrival`` in the constraints). Clock
+insertion delay is therefore outside the budget, and the sign-off's clock
+check holds every register on a port path within 5% of the period or 30 ps
+of that mean (plan review, case S5). What each port's first or last flop has
+left, before its own setup, clock-to-output and derate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 22 30
+
+   * - Ports
+     - Outside delay
+     - Left
+     - Consequence
+   * - ``seg_*``
+     - 425 ps
+     - 943 - 425 - 28 = 490 ps
+     - Skid buffer at the west end of the spine
+   * - ``out_*``
+     - 470 ps
+     - 943 - 470 - 28 = 445 ps
+     - The last gather hop is the output register, at the east end
+   * - ``sel_*``
+     - 613 ps
+     - 943 - 613 - 28 = 302 ps
+     - Skid buffer and the ``sel_ready`` flop at the north edge of the
+       centre channel, beside their pins
+   * - ``apb_*``
+     - 40% of 10 ns
+     - about 6 ns
+     - None
+
+The lane's port budgets follow from the top's hops and stay in the lane's own
+configuration. A lane's timing views are written per corner, each in a
+session of its own, from constraints without a driving cell on ``clk``,
+because a driver counted into every arc hides about 23 ps of hold at the top.
+Flat timing across the hierarchy is the reference for lane-to-top paths, and
+the lane keeps 6 ps of hold margin on its port paths.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static drop limit of 3% per rail is split between the levels, because
+their drops add. The lane gets 0.8% and the top 2.2%. Both are computed at
+the workload's power with each SRAM macro at 3 mW.
+
+We expect about 20 mW a lane (12 of it in the four macros) and about 170 mW
+in all, which is about 1.6 W/mm2 over the 463 x 232 um top and 2.1 W/mm2 over
+a lane (estimates). VDD and VSS bumps each sit on a 50 um pitch, about 40 of
+each over the top, carrying about 6 mA each at 0.7 V. Each bump is taken as a
+row of feed points along its pad's width on the M9 straps that the pad
+covers, never as a single point and never spread over all straps. One point
+per bump was estimated at 2.8% over the top and 3.7% over the lane rows in
+the top alone (plan review, case R9). The IR-sum script adds the lane's worst
+drop to the top's worst drop at the lane's pins.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+LVT is the base flavour, for flops and clock buffers among the rest. SLVT goes
+only where a path needs it, on at most 35% of the cells as placed, and RVT
+where slack allows, hold buffers included.
+
+Revisions
+---------
+
+Revision ``base`` is the design frozen at RTL freeze. Revision ``coalesce``
+is the final RTL drop, which adds adjacent-run coalescing to the trim unit.
+The changed run format still needs the host query engine's approval, so both
+revisions ship.
+
+``coalesce`` is kept as a patch in ``eco/coalesce/`` that make applies to a
+copy of the frozen RTL and testbench, so the base RTL never changes. It is
+built by the same scripts into the same lane outline, pins and top floorplan,
+at about 2,000 more cells per lane (near 55% utilization). It has its own
+sign-off configuration for each level, which includes the same locked limits
+and adds a ``[frozen]`` table that holds pins, pin order and outline to the
+base layout.
+
+Coalescing applies to run form only, and dense output is unchanged. A
+surviving run whose value equals that of the segment's previous record merges
+into it and adds its rows to the record's count. Merging depends on the data
+alone, never on stalls:
+
+- The first beat of a segment carries exactly its first record, and merging
+  starts after it.
+- A later beat closes when it holds 8 records and a surviving run of another
+  value follows, or when the segment's output ends. Its last record therefore
+  cannot grow after the beat has left.
+- ``out_tlast`` and the empty last beat follow the section Output of the
+  Interface specification.
+
+Each lane counts its merges in a seventh counter, ``MERGES`` (``sts_sel`` =
+6, offset ``0x18`` in the lane's window), so no lane pin changes. The test of
+this rule is planned for the coalesce revision (plan review, case S4). The
+patch extends the random run so that each case runs with and without output
+stalls and must give the same beats, with the records and ``MERGES`` checked
+against the model's coalescing mode.
+
+Limits and configuration
+------------------------
+
+The locked limits carry the requirements' clocks and uncertainty, the top's
+port budgets, drivers and loads, the routing layers, the IR shares, the SRAM
+power and the bench goals.
+They plan 48,000 cells for the lane and 28,000 for the top, twice the
+requirements' estimates of 24,000 and 14,000. The sign-off's size check
+accepts a synthesized netlist of up to 1.5 times that figure (72,000 and
+42,000), so it will not flag a netlist that grows past this plan. We hold the
+cell count to the budget above in the run records instead. Utilization, SLVT
+share, channel width and the IR sum are not in the limits, and our own
+scripts check them.
+
+Verification
+------------
+
+The self-checking top-level testbench is written from the Interface
+specification, independently of the RTL. A reference model built from the
+same specification gives the expected beats as case files that the testbench
+reads. The lane is tested where it stands, in every copy, and its power
+comes from the workload run. The twelve runs together stay under 40 seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Run
+     - Traffic
+     - Shows
+   * - workload
+     - Sustained mixed traffic on every lane, both encodings and forms,
+       ``out_tready`` always high
+     - Output rate, printed as ``FIGURE out_beats_per_kcycle`` (at least
+       950), and the activity for power
+   * - intake
+     - Input-bound traffic with few surviving rows
+     - Input rate, printed as ``FIGURE in_beats_per_kcycle`` (at least 950)
+   * - latency
+     - Idle engine with the range queued, DELTA dense, RUN in run form and
+       RUN dense with two-row runs, on the westmost column
+     - Worst first-beat latency, printed as
+       ``FIGURE first_beat_latency_cycles`` (at most 18)
+   * - batches
+     - An empty batch, a batch ending in a skip, a range touching row
+       2^32 - 2, a word that overruns the batch, batches back to back
+     - Batch pairing, ``BATCHES`` and ``SEL_ERRORS``
+   * - errors
+     - Short, long, zero-count and bad-encoding segments, rows past
+       2^32 - 1, a disabled or out-of-range ``seg_tdest``, then good traffic
+     - ``ERRORS`` and ``DROPS``, and that framing recovers
+   * - mask
+     - Three lanes enabled with more than 64 ranges a batch, then
+       ``LANE_MASK``, ``RUNFORM`` and ``ENABLE`` written in mid-stream
+     - No hang, changes applied at a common batch boundary,
+       ``STATUS.PENDING``
+   * - bank
+     - One-beat segments every other cycle over a backlog
+     - Drain at one beat a cycle, ``CLASHES``
+   * - share
+     - Lanes 0, 6 and 7 busy, then other subsets
+     - Each busy lane gets 1/k of the beats within 5% over 1,000 cycles
+   * - random
+     - Legal random traffic with random gaps and ``out_tready`` stalls, fixed
+       seeds
+     - Agreement with the model and order within each column
+   * - core_reset
+     - Core resets in mid-traffic and before, during and after a counter
+       read's handshake, a reset of the minimum length, a segment valid in
+       the first cycle after release, a broken stripe rule
+     - Empty queues, ``apb_pslverr`` on the interrupted read, a correct next
+       read, no lost beat after release, ``STATUS.STALL`` cleared
+   * - apb_reset
+     - APB resets in mid-stripe, an APB access in the first cycle after
+       ``presetn`` rises
+     - Accepted segments complete, defaults applied at the boundary
+   * - tlast
+     - A dense DELTA 64-row segment under the single range [0, 8), and a
+       segment with no surviving row
+     - The empty ``out_tlast`` beat, and nothing sent for the second
+
+Each ``FIGURE`` line is printed by its own run only, because the sign-off
+takes a figure from the workload run first.
+
+Sign-off runs on both levels and both revisions, in ``func`` and ``shift``,
+at SS, TT and FF. It checks the testbench on the RTL and netlists, coverage
+and mutants, equivalence, crossings, timing, the layout, IR drop, DRC and
+LVS. Our own scripts cover the rest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Script
+     - Checks
+     - Bound
+   * - Flat timing
+     - Each level's final netlist and parasitics linked flat, at SS and FF in
+       ``func``
+     - No negative setup or hold slack, 6 ps hold on lane port paths
+   * - Scan shift simulation
+     - A pattern shifted through each of the 16 top chains on the netlist
+     - Every bit arrives after its chain's length
+   * - Four-state reset simulation
+     - The netlist from an unknown start through each reset
+     - No unknown on ``seg_tready``, ``sel_ready``, ``out_tvalid``,
+       ``apb_pready`` or ``apb_pslverr`` after reset
+   * - Utilization
+     - Base netlist's cell area over the lane's core less its macros
+     - 51% for base, near 55% reported for coalesce
+   * - SLVT share
+     - SLVT cells over all cells as placed, each level
+     - At most 35%
+   * - Channels
+     - Gaps between side-by-side lanes in the placed top
+     - At most 12 um
+   * - IR sum
+     - Lane's worst static drop plus the top's at the lane pins
+     - At most 3% per rail
+   * - Floorplan checker
+     - The placed design and the flow's settings against this plan: pin
+       sides and layers, macro orientation, keep-outs, routing layers,
+       chains and their domains, the top's aspect ratio
+     - As this plan
+
+Every landing runs the lock, design and bench checks, the flow through global
+placement with the early sign-off of each level, and the equivalence of that
+netlist with the RTL. Mutants count from the first landing whose testbench
+passes and coverage from RTL freeze. Until the design is signed off, each miss
+stands in the pending list with its figure. None of these runs or scripts has
+been run yet, and every figure in this plan is an estimate or a derivation
+until the first synthesis and placement replace it.
