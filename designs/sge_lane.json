@@ -37,6 +37,7 @@
       "rtl/sge_sel_decode.sv",
       "rtl/sge_gather.sv",
       "rtl/sge_regs.sv",
+      "rtl/sge_ctrl.sv",
       "rtl/sge_top.sv",
       "tb/sge_tb.sv"
     ],
@@ -49,7 +50,16 @@
     "plusargs": [
       "+test=workload",
       "+test=intake",
-      "+test=latency"
+      "+test=latency",
+      "+test=batches",
+      "+test=errors",
+      "+test=mask",
+      "+test=bank",
+      "+test=share",
+      "+test=random",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=tlast"
     ]
   },
   "flow": {

@@ -21,6 +21,7 @@
     "rtl/sge_sel_decode.sv",
     "rtl/sge_gather.sv",
     "rtl/sge_regs.sv",
+    "rtl/sge_ctrl.sv",
     "rtl/sge_top.sv"
   ],
   "clocks": [
@@ -60,7 +61,16 @@
     "plusargs": [
       "+test=workload",
       "+test=intake",
-      "+test=latency"
+      "+test=latency",
+      "+test=batches",
+      "+test=errors",
+      "+test=mask",
+      "+test=bank",
+      "+test=share",
+      "+test=random",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=tlast"
     ]
   },
   "flow": {
@@ -75,7 +85,8 @@
   "macros": [
     "fakeram7_64x256",
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "sge_lane"
   ],
   "platform": "asap7",
   "goal": {

@@ -1,0 +1,280 @@
+// Segment input at the west edge.
+// Beats enter a two-entry skid buffer behind a registered seg_tready, and the head beat is
+// steered into the spine register once its lane has a header or payload credit. A segment for
+// a disabled lane or an unknown column is read through its seg_tlast and counted as a drop.
+// While a control change is pending, a header waits unless the selection stream has already
+// opened or closed its lane's batch.
+module sge_seg_in
+  import sge_pkg::*;
+#(
+  parameter int BATCH_BITS = 8
+) (
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               early_rst_n,
+
+  input  logic                               seg_tvalid,
+  output logic                               seg_tready,
+  input  logic [255:0]                       seg_tdata,
+  input  logic [LANE_BITS-1:0]               seg_tdest,
+  input  logic                               seg_tlast,
+
+  output logic [N_LANES-1:0]                 lane_valid,
+  output logic [255:0]                       lane_data,
+  output logic                               lane_last,
+  input  logic [N_LANES-1:0]                 lane_header_credit,
+  input  logic [N_LANES-1:0]                 lane_payload_credit,
+
+  input  logic                               enable,
+  input  logic                               enable_next,
+  input  logic [N_LANES-1:0]                 lane_mask,
+  input  logic                               pending,
+  input  logic                               realign,
+  input  logic [BATCH_BITS-1:0]              selection_batches,
+  input  logic                               selection_open,
+
+  output logic [N_LANES-1:0][BATCH_BITS-1:0] lane_batches,
+  output logic [N_LANES-1:0]                 lane_started,
+  output logic [N_LANES-1:0]                 credits_home,
+  output logic                               segment_boundary,
+  output logic                               busy,
+  output logic                               beat_steered,
+  output logic [31:0]                        drops
+);
+
+  localparam int HEADER_CREDIT_BITS = $clog2(HDR_QUEUE_DEPTH + 1);
+  localparam int PAYLOAD_CREDIT_BITS = $clog2(PAY_QUEUE_DEPTH + 1);
+  localparam int DEST_CODES = 1 << LANE_BITS;
+
+  // Skid buffer
+  // An entry is written whenever seg_tready is high, because a high seg_tready means the
+  // entry under the write pointer is free. The wide data enables then depend on flops only.
+  logic [255:0]         buffer_data [2];
+  logic [LANE_BITS-1:0] buffer_dest [2];
+  logic [1:0]           buffer_last;
+  logic                 write_pointer;
+  logic                 read_pointer;
+  logic [1:0]           buffer_count;
+  logic [1:0]           buffer_count_next;
+  logic                 accept;
+  logic                 steer;
+
+  assign accept = seg_tvalid && seg_tready;
+  assign buffer_count_next = buffer_count + {1'b0, accept} - {1'b0, steer};
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (seg_tready && write_pointer == 1'(entry)) begin
+        buffer_data[entry] <= seg_tdata;
+        buffer_dest[entry] <= seg_tdest;
+        buffer_last[entry] <= seg_tlast;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      buffer_count <= 2'd0;
+    end else begin
+      write_pointer <= write_pointer ^ accept;
+      read_pointer <= read_pointer ^ steer;
+      buffer_count <= buffer_count_next;
+    end
+  end
+
+  // seg_tready is cleared asynchronously by the synchronized reset, so that it is low from the
+  // moment rst_n falls, whatever its timing against clk.
+  always_ff @(posedge clk or negedge early_rst_n) begin
+    if (!early_rst_n) begin
+      seg_tready <= 1'b0;
+    end else if (!rst_n) begin
+      seg_tready <= 1'b0;
+    end else begin
+      seg_tready <= enable_next && buffer_count_next <= 2'd1;
+    end
+  end
+
+  // Head beat
+  logic [255:0]         head_data;
+  logic [LANE_BITS-1:0] head_dest;
+  logic                 head_last;
+  logic                 head_valid;
+
+  assign head_data = buffer_data[read_pointer];
+  assign head_dest = buffer_dest[read_pointer];
+  assign head_last = buffer_last[read_pointer];
+  assign head_valid = buffer_count != 2'd0;
+
+  // Selection state, registered where it arrives
+  logic [BATCH_BITS-1:0] selection_batches_seen;
+  logic                  selection_open_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      selection_batches_seen <= '0;
+      selection_open_seen <= 1'b0;
+    end else begin
+      selection_batches_seen <= selection_batches;
+      selection_open_seen <= selection_open;
+    end
+  end
+
+  // Per-lane admission
+  // Vectors are padded to every tdest code so that an unknown column reads as disabled.
+  logic [N_LANES-1:0][HEADER_CREDIT_BITS-1:0]  header_credits;
+  logic [N_LANES-1:0][PAYLOAD_CREDIT_BITS-1:0] payload_credits;
+  logic [DEST_CODES-1:0]                       mask_by_dest;
+  logic [DEST_CODES-1:0]                       header_credit_by_dest;
+  logic [DEST_CODES-1:0]                       payload_credit_by_dest;
+  logic [DEST_CODES-1:0]                       batch_open_by_dest;
+
+  always_comb begin
+    logic [BATCH_BITS-1:0] difference;
+    mask_by_dest = '0;
+    header_credit_by_dest = '0;
+    payload_credit_by_dest = '0;
+    batch_open_by_dest = '0;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      difference = lane_batches[lane] - selection_batches_seen;
+      mask_by_dest[lane] = lane_mask[lane];
+      header_credit_by_dest[lane] = header_credits[lane] != '0;
+      payload_credit_by_dest[lane] = payload_credits[lane] != '0;
+      batch_open_by_dest[lane] = difference[BATCH_BITS-1] || (difference == '0 && selection_open_seen);
+    end
+  end
+
+  // Steering
+  logic                 in_segment;
+  logic [LANE_BITS-1:0] segment_lane;
+  logic                 segment_drop;
+  logic                 header_drop;
+  logic                 header_go;
+  logic                 payload_go;
+  logic                 steer_drop;
+  logic [LANE_BITS-1:0] steer_lane;
+
+  assign header_drop = !mask_by_dest[head_dest];
+  // A header beat with seg_tlast ends its segment in the lane through a payload marker, so it
+  // needs a payload credit as well.
+  assign header_go = header_drop || (header_credit_by_dest[head_dest] && (!head_last || payload_credit_by_dest[head_dest])
+                                     && (!pending || batch_open_by_dest[head_dest]));
+  assign payload_go = segment_drop || payload_credit_by_dest[segment_lane];
+  assign steer = enable && head_valid && (in_segment ? payload_go : header_go);
+  assign steer_drop = in_segment ? segment_drop : header_drop;
+  assign steer_lane = in_segment ? segment_lane : head_dest;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_segment <= 1'b0;
+      segment_lane <= '0;
+      segment_drop <= 1'b0;
+    end else if (steer) begin
+      in_segment <= !head_last;
+      if (!in_segment) begin
+        segment_lane <= head_dest;
+        segment_drop <= header_drop;
+      end
+    end
+  end
+
+  // Spine register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+    end else begin
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        lane_valid[lane] <= steer && !steer_drop && steer_lane == LANE_BITS'(lane);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_data <= head_data;
+    lane_last <= head_last;
+  end
+
+  // Credits
+  logic [N_LANES-1:0] header_credit_returned;
+  logic [N_LANES-1:0] payload_credit_returned;
+  logic [N_LANES-1:0] header_taken;
+  logic [N_LANES-1:0] payload_taken;
+
+  always_comb begin
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      header_taken[lane] = steer && !in_segment && !header_drop && head_dest == LANE_BITS'(lane);
+      payload_taken[lane] = steer && !steer_drop && steer_lane == LANE_BITS'(lane) && (in_segment || head_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_credit_returned <= '0;
+      payload_credit_returned <= '0;
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        header_credits[lane] <= HEADER_CREDIT_BITS'(HDR_QUEUE_DEPTH);
+        payload_credits[lane] <= PAYLOAD_CREDIT_BITS'(PAY_QUEUE_DEPTH);
+      end
+    end else begin
+      header_credit_returned <= lane_header_credit;
+      payload_credit_returned <= lane_payload_credit;
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        header_credits[lane] <= header_credits[lane] - HEADER_CREDIT_BITS'(header_taken[lane])
+                                + HEADER_CREDIT_BITS'(header_credit_returned[lane]);
+        payload_credits[lane] <= payload_credits[lane] - PAYLOAD_CREDIT_BITS'(payload_taken[lane])
+                                 + PAYLOAD_CREDIT_BITS'(payload_credit_returned[lane]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      credits_home[lane] = header_credits[lane] == HEADER_CREDIT_BITS'(HDR_QUEUE_DEPTH)
+                           && payload_credits[lane] == PAYLOAD_CREDIT_BITS'(PAY_QUEUE_DEPTH);
+    end
+  end
+
+  // Batch counters
+  // A lane's count is the number of batches whose last segment has been steered to it. The
+  // counts are compared with the selection's modulo their width, which the queue depths keep
+  // far from wrapping. A control change realigns every count, because a lane that was
+  // disabled has missed batches.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_batches <= '0;
+      lane_started <= '0;
+    end else begin
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        if (realign) begin
+          lane_batches[lane] <= selection_batches_seen;
+          lane_started[lane] <= 1'b0;
+        end else if (header_taken[lane]) begin
+          if (head_data[HDR_BATCH_LAST_BIT]) begin
+            lane_batches[lane] <= lane_batches[lane] + 1'b1;
+            lane_started[lane] <= 1'b0;
+          end else begin
+            lane_started[lane] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Drops and activity
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drops <= '0;
+      beat_steered <= 1'b0;
+    end else begin
+      beat_steered <= steer;
+      if (steer && !in_segment && header_drop) begin
+        drops <= drops + 1'b1;
+      end
+    end
+  end
+
+  assign segment_boundary = !in_segment && lane_valid == '0;
+  assign busy = head_valid || in_segment || lane_valid != '0 || !(&credits_home);
+
+endmodule

@@ -1,0 +1,26 @@
+// Synchronizer flop chain
+module sge_sync #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic [STAGES-1:0] stage;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else begin
+      stage[0] <= d;
+      for (int i = 1; i < STAGES; i++) begin
+        stage[i] <= stage[i-1];
+      end
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
