@@ -381,4 +381,6 @@ Port                 Direction Description
 The lane frames segments itself: the first beat after a reset or after a beat
 with ``seg_last`` is a header. It holds 64 headers, 128 payload beats and 64
 ranges, and the top sends a header, payload beat or range only against a
-credit of its kind. ``cfg_runform`` changes only while ``sts_idle`` is high.
+credit of its kind. A header beat that itself carries ``seg_last`` (a segment
+with no payload) takes a header credit and a payload credit, because the
+lane queues a payload marker to end the segment. ``cfg_runform`` changes only while ``sts_idle`` is high.

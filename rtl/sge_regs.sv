@@ -11,7 +11,6 @@ module sge_regs
   input  logic                      core_rst_in_pclk_n,
 
   input  logic                      apb_psel,
-  input  logic                      apb_penable,
   input  logic                      apb_pwrite,
   input  logic [11:0]               apb_paddr,
   input  logic [31:0]               apb_pwdata,
@@ -91,7 +90,9 @@ module sge_regs
   logic [9:0] read_word;
   logic [31:0] read_hold;
 
-  assign start = apb_psel && !apb_penable && !in_transfer;
+  // A transfer starts on apb_psel, in its setup phase or, right after an APB reset, in its access
+  // phase, so a master that began its setup while this side was still in reset is not lost.
+  assign start = apb_psel && !in_transfer;
 
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin

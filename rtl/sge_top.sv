@@ -27,13 +27,13 @@ module sge_top
   input  logic         sel_last,
 
   input  logic         apb_psel,
-  input  logic         apb_penable,
   input  logic         apb_pwrite,
   input  logic [11:0]  apb_paddr,
   input  logic [31:0]  apb_pwdata,
   input  logic [3:0]   apb_pstrb,
-  // Protection is accepted and not decoded
+  // A transfer starts on apb_psel alone and protection is not decoded
   /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         apb_penable,
   input  logic [2:0]   apb_pprot,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]  apb_prdata,
@@ -250,7 +250,6 @@ module sge_top
     .apb_rst_n          (apb_rst_n),
     .core_rst_in_pclk_n (core_rst_in_pclk_n),
     .apb_psel           (apb_psel),
-    .apb_penable        (apb_penable),
     .apb_pwrite         (apb_pwrite),
     .apb_paddr          (apb_paddr),
     .apb_pwdata         (apb_pwdata),
