@@ -33,6 +33,27 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "Shift mode only moves chain data. The reset synchronizers are judged in functional mode."
 
+# Register crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.control_toggle"]
+reason = "Read request and control toggle from pclk, each taken by a two-stage synchronizer in clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge", "u_regs.control_toggle_seen"]
+reason = "Read acknowledge and returned control toggle from clk, each taken by a two-stage synchronizer in pclk."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_word", "u_regs.control_sent"]
+reason = "The read address and the control word are held in pclk until the synchronized request or toggle has been seen in clk, and only then sampled."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_hold"]
+reason = "The counter value is held in clk until the synchronized acknowledge has been seen in pclk, and only then sampled into apb_prdata."
+
 [[macro]]
 name = "sge_lane"
 lef = "build/sge_lane/abstract/sge_lane.lef"

@@ -1,0 +1,60 @@
+# Rivanna-SGE build: cases, bench, both levels' flows, checks
+
+include flow/top.mk
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CI_DIR := $(BUILD_DIR)/ci
+VENV := $(BUILD_DIR)/venv
+
+.DEFAULT_GOAL := help
+
+help:
+	@echo "make cases        regenerate the testbench cases from the reference model"
+	@echo "make test         model tests, case check, floorplan checker test"
+	@echo "make bench        testbench on the RTL through the sign-off command"
+	@echo "make lane-place   lane partition through placement"
+	@echo "make top-place    top level through placement, lanes as blocks"
+	@echo "make ci           what CI runs"
+
+# Python test tools
+$(VENV)/bin/pytest:
+	$(PYTHON) -m venv $(VENV)
+	$(VENV)/bin/pip install --quiet pytest
+
+# Cases and own tests
+cases:
+	$(PYTHON) model/gen_cases.py
+
+test: $(VENV)/bin/pytest
+	$(PYTHON) model/gen_cases.py --check
+	$(VENV)/bin/pytest -q -p no:cacheprovider model tests
+
+# Bench on the RTL, both levels' designs, with lock and design checks
+bench:
+	$(SIGNOFF) run signoff/sge_top.toml --only lock,design,bench --out $(CI_DIR)/top-function
+	$(SIGNOFF) run signoff/sge_lane.toml --only lock,design,bench --out $(CI_DIR)/lane-function
+
+# Lane through global placement, its equivalence and the early sign-off checks
+LANE_GP := $(LANE_RESULTS)/3_3_place_gp.odb
+
+lane-gp: $(LANE_GP)
+
+early-lane: $(LANE_RESULTS)/3_place.def
+	$(SIGNOFF) run signoff/sge_lane.toml --early $(LANE_RESULTS)/3_place.def --out $(CI_DIR)/lane-early
+
+early-top: $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/sge_top.toml --early $(TOP_NETLIST) --out $(CI_DIR)/top-early
+
+check-floorplan: $(LANE_RESULTS)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --level lane --def $< --config flow/sge_lane/config.mk \
+		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		      $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		      $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+		      $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+		      $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+		      $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+ci: test bench lane-place lane-prove early-lane top-synth early-top check-floorplan
+
+.PHONY: help cases test bench lane-gp early-lane early-top check-floorplan ci

@@ -1,0 +1,116 @@
+# Lane partition flow through placement
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PROJECT_ROOT)/tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+PYTHON ?= python3
+
+BUILD_DIR := $(PROJECT_ROOT)/build
+LANE_DIR := $(BUILD_DIR)/sge_lane
+LANE_RESULTS := $(LANE_DIR)/results/asap7/sge_lane/base
+LANE_REPORTS := $(LANE_DIR)/reports/asap7/sge_lane/base
+
+LANE_RTL := $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c \
+	'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(PROJECT_ROOT)/designs/sge_lane.json))
+LANE_SDC ?= $(PROJECT_ROOT)/constraints/sge_lane.func.sdc
+LANE_NETLIST := $(LANE_DIR)/synth/sge_lane.v
+
+# Cell libraries
+# LVT is the base flavour, SLVT goes where paths need it and RVT where slack allows.
+VT_FLAVOURS := LVT SLVT RVT
+ss_liberty = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz
+MACRO_LIBERTY := $(LIB_DIR)/fakeram7_64x256.lib \
+	$(LIB_DIR)/fakeregfile_128x64.lib \
+	$(LIB_DIR)/fakeregfile_64x64.lib
+
+# Cells left out
+# The platform's list, plus DFFHQx4, which has no scan twin. Instantiated clock
+# gates are ICG cells, so synthesis may keep them while placement repair may not
+# add any. Flops are LVT, the base flavour.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF*
+OTHER_FLAVOUR_FLOPS := DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
+LANE_DONT_USE := $(PLATFORM_DONT_USE) ICG* DFFHQx4* $(OTHER_FLAVOUR_FLOPS)
+
+# Synthesis
+$(LANE_NETLIST): export SYNTH_FILES = $(LANE_RTL)
+$(LANE_NETLIST): export SYNTH_SDC = $(LANE_SDC)
+$(LANE_NETLIST): export SYNTH_SDC_DIR = /opt/signoff
+$(LANE_NETLIST): export SYNTH_LIBERTY = $(foreach vt,$(VT_FLAVOURS),$(call ss_liberty,$(vt)))
+$(LANE_NETLIST): export SYNTH_MACRO_LIBERTY = $(MACRO_LIBERTY)
+$(LANE_NETLIST): export SYNTH_DONT_USE = $(PLATFORM_DONT_USE) DFFHQx4* $(OTHER_FLAVOUR_FLOPS)
+$(LANE_NETLIST): export SYNTH_TIE_CELLS = TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L
+$(LANE_NETLIST): $(LANE_RTL) $(LANE_SDC) $(TOOLS_DIR)/synth.tcl $(PROJECT_ROOT)/flow/flow.mk
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call synthesize_level,sge_lane,$(@D))
+
+# Outline
+$(LANE_DIR)/floorplan.mk: $(LANE_NETLIST) $(PROJECT_ROOT)/rtl/sge_pkg.sv $(PROJECT_ROOT)/flow/floorplan.py
+	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan.py \
+		--package $(PROJECT_ROOT)/rtl/sge_pkg.sv \
+		--netlist $(LANE_NETLIST) \
+		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		--lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+		--lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+		--lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+		--output $@
+
+# Placement flow
+# Each stage leaves its database in LANE_RESULTS, and the next one starts from it.
+LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/sge_lane/config.mk \
+	WORK_HOME=$(LANE_DIR) \
+	LANE_BUILD=$(LANE_DIR) \
+	LANE_SDC=$(LANE_SDC) \
+	NUM_CORES=$(TOOL_THREADS) \
+	DONT_USE_CELLS='$(LANE_DONT_USE)'
+
+LANE_HOOKS := $(filter-out $(PROJECT_ROOT)/flow/scripts/top_%,$(wildcard $(PROJECT_ROOT)/flow/scripts/*.tcl)) \
+	$(PROJECT_ROOT)/flow/sge_lane/config.mk
+
+$(LANE_RESULTS)/1_2_yosys.v: $(LANE_NETLIST) $(LANE_SDC)
+	$(LANE_FLOW) do-yosys
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_DIR)/floorplan.mk $(LANE_HOOKS)
+	$(LANE_FLOW) do-1_synth do-floorplan
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb
+	$(LANE_FLOW) do-place
+
+# Reports of the placed lane
+# The DEF is for the open tools, which can't read the router's database, and
+# the netlist is for the equivalence check.
+$(LANE_RESULTS)/3_place.def $(LANE_RESULTS)/3_place.v $(LANE_REPORTS)/place_timing.rpt &: $(LANE_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/scripts/report_place.tcl
+	$(LANE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
+
+# Placed netlist against the RTL, with the scan path shut
+$(LANE_DIR)/prove/proved: $(LANE_RESULTS)/3_place.v
+	$(call prove_level,sge_lane,$(LANE_DIR)/synth,$<,$(LANE_DIR)/prove,\
+		$(foreach vt,$(VT_FLAVOURS),$(call ss_liberty,$(vt))) $(MACRO_LIBERTY),scan_en: 0)
+
+$(LANE_DIR)/sge_lane_place.png: $(LANE_RESULTS)/3_place.def $(PROJECT_ROOT)/flow/scripts/image.tcl
+	QT_QPA_PLATFORM=offscreen LANE_DEF=$< LANE_IMAGE=$@ \
+		PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -no_init -exit $(PROJECT_ROOT)/flow/scripts/image.tcl > $(LANE_DIR)/image.log 2>&1
+
+.PHONY: lane-synth lane-floorplan lane-place lane-prove lane-image lane-clean
+lane-synth: $(LANE_NETLIST)
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+lane-place: $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.def $(LANE_RESULTS)/3_place.v \
+	$(LANE_REPORTS)/place_timing.rpt
+lane-prove: $(LANE_DIR)/prove/proved
+lane-image: $(LANE_DIR)/sge_lane_place.png
+
+lane-clean:
+	rm -rf $(LANE_DIR)

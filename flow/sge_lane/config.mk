@@ -1,0 +1,59 @@
+# Lane partition settings for OpenROAD-flow-scripts
+
+LANE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LANE_BUILD ?= $(LANE_ROOT)/build/sge_lane
+include $(LANE_ROOT)/tools/tools.mk
+
+export PLATFORM = asap7
+export DESIGN_NAME = sge_lane
+export DESIGN_NICKNAME = sge_lane
+export FLOW_VARIANT = base
+export FLOW_SCRIPTS = $(LANE_ROOT)/flow/scripts
+
+# Synthesis
+# The netlist comes from the project's own synthesis step, and the flow only takes it in.
+LANE_SDC ?= $(LANE_ROOT)/constraints/sge_lane.func.sdc
+export SYNTH_NETLIST_FILES = $(LANE_BUILD)/synth/sge_lane.v
+export SDC_FILE = $(LANE_SDC)
+
+# Scan enable and test mode stay free in the flow, so that shift paths get hold
+# repair. Sign-off holds them by case analysis in each mode.
+export SDC_SCAN_FREE = 1
+
+# Corners
+# The platform defaults to the fast corner, so single-corner steps are told to
+# take the slow one. Setup and hold repair see both.
+export CORNER = WC
+export CORNERS = slow fast
+export ASAP7_USE_VT = LVT SLVT RVT
+LANE_MACROS = fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64
+LANE_MACRO_LIBS = $(foreach macro,$(LANE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(LANE_MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_MACRO_LIBS)
+
+# Floorplan
+# Die and core follow from the lane count and the netlist's area.
+-include $(LANE_BUILD)/floorplan.mk
+export LANE_MACRO_HALO = 2
+export MACRO_PLACE_HALO = $(LANE_MACRO_HALO) $(LANE_MACRO_HALO)
+export MACRO_ROWS_HALO_X = $(LANE_MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(LANE_MACRO_HALO)
+# Pins are placed with the power grid (POST_PDN_TCL), clear of its straps. An
+# empty footprint script keeps the flow's own pin placer from moving them.
+export FOOTPRINT_TCL = $(SCRIPTS_DIR)/noop.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/post_floorplan.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/post_pdn.tcl
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
+
+# Layout merge
+# The register files ship without GDS.
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,56 @@
+# Top level settings for OpenROAD-flow-scripts
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_BUILD := $(TOP_ROOT)/build/sge_top
+LANE_VIEWS ?= $(TOP_ROOT)/build/sge_lane/abstract
+include $(TOP_ROOT)/tools/tools.mk
+
+export PLATFORM = asap7
+export DESIGN_NAME = sge_top
+export DESIGN_NICKNAME = sge_top
+export FLOW_VARIANT = base
+export FLOW_SCRIPTS = $(TOP_ROOT)/flow/scripts
+export TOP_SCRIPTS = $(TOP_ROOT)/flow/sge_top
+
+# Synthesis
+# The netlist comes from the project's own synthesis step, with the lanes as
+# black boxes. The scan enable stays free in the flow, so that shift paths get
+# hold repair; sign-off holds them per mode.
+TOP_SDC ?= $(TOP_ROOT)/constraints/sge_top.func.sdc
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/sge_top.v
+export SDC_FILE = $(TOP_SDC)
+export SDC_SCAN_FREE = 1
+
+# Corners
+# BUFx4_ASAP7_75t_R, the ports' driver, needs RVT among the flavours.
+export CORNER = WC
+export CORNERS = slow fast
+export ASAP7_USE_VT = LVT SLVT RVT
+
+# Lanes as hardened blocks, from the lane's abstract
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/sge_lane.lef
+export ADDITIONAL_LIBS = $(LANE_VIEWS)/sge_lane_SS.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/sge_lane_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/sge_lane_FF.lib
+
+# Floorplan
+# Die, core, channels and spine come from the lane count and the lane's size
+# (flow/top_floorplan.py). The halo around each lane is read by the checks too.
+-include $(TOP_BUILD)/floorplan.mk
+export LANE_MACRO_HALO = 1
+export MACRO_ROWS_HALO_X = $(LANE_MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(LANE_MACRO_HALO)
+export FOOTPRINT_TCL = $(TOP_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/lanes.tcl
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/post_floorplan.tcl
+export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(TOP_SCRIPTS)/post_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# The spine and channels hold the top's own logic beside the lanes.
+export PLACE_DENSITY = 0.60
+
+# Layout merge
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,108 @@
+# Top level flow: lane views, synthesis, floorplan, placement
+
+ifndef LANE_DIR
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+endif
+
+TOP_DIR := $(BUILD_DIR)/sge_top
+TOP_RESULTS := $(TOP_DIR)/results/asap7/sge_top/base
+TOP_REPORTS := $(TOP_DIR)/reports/asap7/sge_top/base
+TOP_SDC ?= $(PROJECT_ROOT)/constraints/sge_top.func.sdc
+TOP_NETLIST := $(TOP_DIR)/synth/sge_top.v
+TOP_RTL := $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c \
+	'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(PROJECT_ROOT)/designs/sge_top.json))
+
+# Lane views
+# Written from the lane's final layout and its SPEF. LANE_VIEW_STAGE=3_place
+# gives early views from the placed lane, with estimated wires and an ideal
+# clock, so that the top can start before the lane is routed.
+LANE_VIEWS ?= $(LANE_DIR)/abstract
+LANE_VIEW_STAGE ?= 6_final
+LANE_VIEW_SCRIPT := $(PROJECT_ROOT)/flow/sge_top/lane_views.tcl
+lane_view = VIEW_CORNER=$(1) VIEW_DIR=$(LANE_VIEWS) \
+	VIEW_LAYOUT=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb \
+	VIEW_SPEF=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).spef \
+	VIEW_CLOCK_TREE=$(if $(filter 2_% 3_%,$(LANE_VIEW_STAGE)),0,1) \
+	VIEW_SDC=$(LANE_SDC) SDC_NO_DRIVER=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(OPENROAD_EXE) -threads $(TOOL_THREADS) -exit $(LANE_VIEW_SCRIPT) \
+	> $(LANE_VIEWS)/view_$(1).log 2>&1 || { tail -n 30 $(LANE_VIEWS)/view_$(1).log; exit 1; }
+
+$(LANE_VIEWS)/sge_lane.lef $(LANE_VIEWS)/sge_lane_SS.lib &: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(LANE_SDC) $(LANE_VIEW_SCRIPT)
+	mkdir -p $(LANE_VIEWS)
+	$(call lane_view,SS)
+
+$(LANE_VIEWS)/sge_lane_TT.lib: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(LANE_SDC) $(LANE_VIEW_SCRIPT)
+	mkdir -p $(LANE_VIEWS)
+	$(call lane_view,TT)
+
+$(LANE_VIEWS)/sge_lane_FF.lib: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(LANE_SDC) $(LANE_VIEW_SCRIPT)
+	mkdir -p $(LANE_VIEWS)
+	$(call lane_view,FF)
+
+LANE_VIEW_FILES := $(LANE_VIEWS)/sge_lane.lef $(foreach corner,SS TT FF,$(LANE_VIEWS)/sge_lane_$(corner).lib)
+
+# Synthesis, with the lanes as black boxes
+$(TOP_NETLIST): export SYNTH_FILES = $(TOP_RTL)
+$(TOP_NETLIST): export SYNTH_SDC = $(TOP_SDC)
+$(TOP_NETLIST): export SYNTH_SDC_DIR = /opt/signoff
+$(TOP_NETLIST): export SYNTH_LIBERTY = $(foreach vt,$(VT_FLAVOURS),$(call ss_liberty,$(vt)))
+$(TOP_NETLIST): export SYNTH_MACRO_LIBERTY =
+$(TOP_NETLIST): export SYNTH_DONT_USE = $(PLATFORM_DONT_USE) DFFHQx4*
+$(TOP_NETLIST): export SYNTH_TIE_CELLS = TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L
+$(TOP_NETLIST): export SYNTH_BLACKBOXES = sge_lane
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call synthesize_level,sge_top,$(@D))
+
+# Outline
+$(TOP_DIR)/floorplan.mk: $(LANE_VIEWS)/sge_lane.lef $(PROJECT_ROOT)/rtl/sge_pkg.sv \
+		$(PROJECT_ROOT)/flow/top_floorplan.py $(PROJECT_ROOT)/flow/floorplan.py
+	mkdir -p $(@D)
+	$(PYTHON) $(PROJECT_ROOT)/flow/top_floorplan.py \
+		--package $(PROJECT_ROOT)/rtl/sge_pkg.sv \
+		--lane-lef $(LANE_VIEWS)/sge_lane.lef \
+		--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		--output $@
+
+# Placement flow
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/sge_top/config.mk \
+	WORK_HOME=$(TOP_DIR) \
+	TOP_SDC=$(TOP_SDC) \
+	LANE_VIEWS=$(LANE_VIEWS) \
+	NUM_CORES=$(TOOL_THREADS) \
+	DONT_USE_CELLS='$(LANE_DONT_USE)'
+
+TOP_HOOKS := $(wildcard $(PROJECT_ROOT)/flow/sge_top/*.tcl) $(PROJECT_ROOT)/flow/sge_top/config.mk \
+	$(PROJECT_ROOT)/flow/scripts/checks.tcl
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
+	$(TOP_FLOW) do-yosys
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_DIR)/floorplan.mk $(LANE_VIEW_FILES) $(TOP_HOOKS)
+	$(TOP_FLOW) do-1_synth do-floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_FLOW) do-place
+
+# Timing, utilization, a DEF and a picture of the placed top
+$(TOP_RESULTS)/3_place.def $(TOP_REPORTS)/place_timing.rpt &: $(TOP_RESULTS)/3_place.odb \
+		$(PROJECT_ROOT)/flow/sge_top/report_place.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/sge_top/report_place.tcl RUN_LOG_NAME_STEM=3_report
+
+$(TOP_DIR)/sge_top_place.png: $(TOP_RESULTS)/3_place.def $(PROJECT_ROOT)/flow/sge_top/image.tcl $(LANE_VIEWS)/sge_lane.lef
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$< TOP_IMAGE=$@ LANE_LEF=$(LANE_VIEWS)/sge_lane.lef \
+		PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -no_init -exit $(PROJECT_ROOT)/flow/sge_top/image.tcl > $(TOP_DIR)/image.log 2>&1
+
+.PHONY: lane-views top-synth top-floorplan top-place top-image top-clean
+lane-views: $(LANE_VIEW_FILES)
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.def $(TOP_REPORTS)/place_timing.rpt
+top-image: $(TOP_DIR)/sge_top_place.png
+
+top-clean:
+	rm -rf $(TOP_DIR)
