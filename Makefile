@@ -55,6 +55,6 @@ check-floorplan: $(LANE_RESULTS)/3_place.def
 		      $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 		      $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-ci: test bench lane-place lane-prove early-lane top-synth early-top check-floorplan
+ci: tools-present test bench lane-place lane-prove early-lane top-synth early-top check-floorplan
 
 .PHONY: help cases test bench lane-gp early-lane early-top check-floorplan ci

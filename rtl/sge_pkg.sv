@@ -1,7 +1,7 @@
 package sge_pkg;
 
   // sizing
-  localparam int N_LANES = 8;
+  localparam int N_LANES = 6;
   localparam int LANE_BITS = 3;
 
   // header beat fields
