@@ -55,3 +55,10 @@ cd "$$(realpath $(4))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { t
 tail -n 1 $(4)/eqcheck.out
 touch $(4)/proved
 endef
+
+# Every team tool must be installed; a missing one fails the build.
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
