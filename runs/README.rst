@@ -1,0 +1,16 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the SS corner with 5%
+OCV and 28 ps of uncertainty, from the flow's own timer (ideal clocks before
+the clock tree). Overflow is global placement's final density overflow. Area
+is standard-cell area without taps and fill. The record of each run is in the
+file of its ID.
+
+====== ======= ============== ========== ========== ========= ======== ========= ====== ========== ========================
+ID     Level   Stage reached  WNS (ps)   TNS (ps)   Hold (ps) Overflow DRC count Cells  Area (um2) Commit
+====== ======= ============== ========== ========== ========= ======== ========= ====== ========== ========================
+r01    lane    placement      -33.9      -1,309.5   -18.5     0.10     not run   35,631 5,265.3    ``67a2f5c``, 8 lanes
+r02    top     placement      -450.6     -100,914   +6.5      n/a      not run   64,276 7,230      ``67a2f5c``, 8 lanes
+r03    lane    placement      -17.6      -77.0      -18.0     0.10     not run   35,796 5,276.2    ``1e3fa9a``, 6 lanes
+====== ======= ============== ========== ========== ========= ======== ========= ====== ========== ========================
