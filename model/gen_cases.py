@@ -320,10 +320,7 @@ def fault(rng, segment, kind):
     """A copy of the segment with one fault."""
     bad = replace(segment, beats=[list(beat) for beat in segment.beats])
     if kind == "short":
-        if len(bad.beats) > 1:
-            bad.beats = bad.beats[:-1]
-        else:
-            bad.count += ITEMS_PER_BEAT
+        bad.beats = bad.beats[:-1]
     elif kind == "long":
         bad.beats += [[rng.getrandbits(32) for _ in range(8)] for _ in range(rng.randint(1, 3))]
     elif kind == "zero":
@@ -351,9 +348,13 @@ def case_errors():
         spans = contiguous(0, [120, 120])
         batch = stripe_batch(rng, columns, spans, style, interleave=True)
 
-        # Spread faults over the batch, each with good segments after it
+        # Spread faults over the batch, each with good segments after it. A short segment
+        # needs two beats or more: cutting a count into a lone beat would turn its unused
+        # items into rows that overlap the column's next segment.
         places = rng.sample(range(len(batch) // 2), len(kinds))
         for place, kind in zip(sorted(places), kinds):
+            while kind == "short" and len(batch[place].beats) < 2:
+                place = (place + 1) % len(batch)
             batch[place] = fault(rng, batch[place], kind)
         return batch
 
