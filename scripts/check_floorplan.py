@@ -11,7 +11,7 @@ R0 = "N"
 MIRROR_Y = "FN"
 MIRROR_X = "FS"
 
-HALO_UM = 1.0
+HALO_UM = 2.0
 LANE_UTILIZATION = (0.40, 0.75)
 TOP_ASPECT = (1.6, 2.4)
 CHANNEL_UM = (8.0, 12.0)
@@ -97,6 +97,12 @@ class Report:
         self.lines.append("INFO " + text)
 
 
+def box_distance(first, second):
+    across = max(first[0] - second[2], second[0] - first[2], 0.0)
+    along = max(first[1] - second[3], second[1] - first[3], 0.0)
+    return max(across, along)
+
+
 def pin_edge(pin, die, tolerance=0.5):
     x, y = pin[0], pin[1]
     if abs(y - die[1]) <= tolerance:
@@ -156,6 +162,9 @@ def check_lane(design, sizes, config, report):
     macros = {name: c for name, c in design["components"].items()
               if sizes.get(c["master"], (0, 0, ""))[2] == "BLOCK"}
     report.check(len(macros) == 4, f"four macros (found {len(macros)})")
+    keep_out = float(flow_setting(config, "LANE_MACRO_HALO") or HALO_UM)
+    standard_cells = [c for c in design["components"].values()
+                      if c["place"] and sizes.get(c["master"], (0, 0, "BLOCK"))[2] != "BLOCK"]
     macro_area = 0.0
     for name, component in sorted(macros.items()):
         box = macro_box(component, sizes)
@@ -169,8 +178,8 @@ def check_lane(design, sizes, config, report):
             report.check(north, f"payload bank {name} in a north corner")
         else:
             report.check(not north, f"register file {name} in the south band")
-        halo = component["halo"]
-        report.check(halo is not None and min(halo) >= HALO_UM, f"macro {name} has a keep-out of {HALO_UM} um or more")
+        clearance = min((box_distance(box, macro_box(cell, sizes)) for cell in standard_cells), default=float("inf"))
+        report.check(clearance >= keep_out - 0.05, f"macro {name} keeps {clearance:.2f} um clear of cells (keep-out {keep_out} um)")
         report.check(core[0] - 1e-3 <= box[0] and box[2] <= core[2] + 1e-3 and core[1] - 1e-3 <= box[1] and box[3] <= core[3] + 1e-3,
                      f"macro {name} inside the core")
 

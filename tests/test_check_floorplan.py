@@ -20,7 +20,7 @@ MACRO fakeregfile_64x64
 END fakeregfile_64x64
 MACRO SDFHx1_ASAP7_75t_R
   CLASS CORE ;
-  SIZE 60.0 BY 40.0 ;
+  SIZE 20.0 BY 27.0 ;
 END SDFHx1_ASAP7_75t_R
 """
 
@@ -32,12 +32,15 @@ DESIGN sge_lane ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100000 90000 ) ;
 {rows}
-COMPONENTS 5 ;
+COMPONENTS 8 ;
 - u_bank0 fakeram7_64x256 + HALO 2000 2000 2000 2000 + FIXED ( 0 42000 ) {bank_west_orient} ;
 - u_bank1 fakeram7_64x256 + HALO 2000 2000 2000 2000 + FIXED ( 66000 42000 ) N ;
 - u_header fakeregfile_128x64 + HALO 2000 2000 2000 2000 + FIXED ( 0 2000 ) FN ;
 - u_ranges fakeregfile_64x64 + HALO 2000 2000 2000 2000 + FIXED ( 91000 2000 ) N ;
-- u_flop SDFHx1_ASAP7_75t_R + PLACED ( 40000 20000 ) N ;
+- u_flop0 SDFHx1_ASAP7_75t_R + PLACED ( 12000 3000 ) N ;
+- u_flop1 SDFHx1_ASAP7_75t_R + PLACED ( 34000 3000 ) N ;
+- u_flop2 SDFHx1_ASAP7_75t_R + PLACED ( 56000 3000 ) N ;
+- u_flop3 SDFHx1_ASAP7_75t_R + PLACED ( 40000 42000 ) N ;
 END COMPONENTS
 PINS 3 ;
 - seg_valid + NET seg_valid + DIRECTION INPUT + USE SIGNAL + PLACED ( 10000 0 ) N ;
@@ -51,7 +54,7 @@ END DESIGN
 def run_checker(tmp_path, text):
     (tmp_path / "cells.lef").write_text(LEF)
     (tmp_path / "lane.def").write_text(text)
-    (tmp_path / "config.mk").write_text("export MAX_ROUTING_LAYER = M6\n")
+    (tmp_path / "config.mk").write_text("export MAX_ROUTING_LAYER = M6\nexport LANE_MACRO_HALO = 2\n")
     return subprocess.run([sys.executable, str(CHECKER), "--level", "lane", "--def", str(tmp_path / "lane.def"),
                            "--lef", str(tmp_path / "cells.lef"), "--config", str(tmp_path / "config.mk")],
                           capture_output=True, text=True)
