@@ -55,6 +55,16 @@ check-floorplan: $(LANE_RESULTS)/3_place.def
 		      $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 		      $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
+# The README's picture: the placed lane at 0.2 um a pixel, in 16 colours
+runs/img/sge_lane_place.png: $(LANE_RESULTS)/3_place.def flow/scripts/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LANE_DEF=$< LANE_IMAGE=$(BUILD_DIR)/readme_picture.png \
+		IMAGE_RESOLUTION=0.2 PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -no_init -exit flow/scripts/image.tcl > $(BUILD_DIR)/readme_picture.log 2>&1
+	convert $(BUILD_DIR)/readme_picture.png -colors 16 PNG8:$@
+
+readme-picture: runs/img/sge_lane_place.png
+
 ci: tools-present test bench lane-place lane-prove early-lane top-synth early-top check-floorplan
 
-.PHONY: help cases test bench lane-gp early-lane early-top check-floorplan ci
+.PHONY: help cases test bench readme-picture lane-gp early-lane early-top check-floorplan ci

@@ -11,7 +11,8 @@ foreach macro {fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64} {
 read_def $::env(LANE_DEF)
 
 # Cells and macros only, since the rails and pins would hide the cells
-save_image -resolution 0.1 \
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
