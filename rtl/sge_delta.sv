@@ -97,6 +97,7 @@ module sge_delta
   // stage 1 register
   logic                  s1_valid;
   logic                  s1_first;
+  logic [5:0]            s1_first_copy;
   logic [31:0]           s1_base;
   logic [31:0]           s1_row;
   logic [7:0][31:0]      s1_value_half;
@@ -307,6 +308,7 @@ module sge_delta
 
   always_ff @(posedge item_clk) begin
     s1_first <= seg_first && !marker_item;
+    s1_first_copy <= {6{seg_first && !marker_item}};
     s1_base <= seg_base;
     s1_row <= seg_row;
     s1_dense <= seg_dense;
@@ -332,8 +334,8 @@ module sge_delta
   end
 
   // stage 2: running base, row cursor and clamp
-  logic [31:0]      base_now;
-  logic [31:0]      row_now;
+  logic [2:0][31:0] base_now;
+  logic [2:0][31:0] row_now;
   logic [7:0][31:0] values;
   logic [7:0][35:0] end_sum;
   logic [7:0]       at_limit;
@@ -344,25 +346,33 @@ module sge_delta
   logic             s2_load;
 
   assign s2_load = s1_valid && s2_take;
-  assign base_now = s1_first ? s1_base : run_base;
-  assign row_now = s1_first ? s1_row : cursor;
-  assign total_sum = {4'd0, row_now} + {1'd0, s1_length_total};
+
+  // Each group of sums takes its base and row through a select of its own, driven by
+  // its own copy of s1_first, because one select fanned out to all sixteen sums and
+  // missed the cycle. Copy 0 serves items 0 to 3, copy 1 items 4 to 7 and copy 2 the
+  // running base and cursor.
+  for (genvar c = 0; c < 3; c++) begin : g_first
+    assign base_now[c] = s1_first_copy[c] ? s1_base : run_base;
+    assign row_now[c] = s1_first_copy[3+c] ? s1_row : cursor;
+  end
+
+  assign total_sum = {4'd0, row_now[2]} + {1'd0, s1_length_total};
   assign overflow = total_sum[35:32] != 4'd0;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      values[k] = base_now + s1_value_half[k];
-      end_sum[k] = {4'd0, row_now} + {2'd0, s1_length_half[k]};
+      values[k] = base_now[0] + s1_value_half[k];
+      end_sum[k] = {4'd0, row_now[0]} + {2'd0, s1_length_half[k]};
     end
     for (int k = 4; k < 8; k++) begin
-      values[k] = 32'(sum3({4'd0, base_now}, {4'd0, s1_value_half[3]}, {4'd0, s1_value_half[k]}));
-      end_sum[k] = sum3({4'd0, row_now}, {2'd0, s1_length_half[3]}, {2'd0, s1_length_half[k]});
+      values[k] = 32'(sum3({4'd0, base_now[1]}, {4'd0, s1_value_half[3]}, {4'd0, s1_value_half[k]}));
+      end_sum[k] = sum3({4'd0, row_now[1]}, {2'd0, s1_length_half[3]}, {2'd0, s1_length_half[k]});
     end
     for (int k = 0; k < 8; k++) begin
       at_limit[k] = (end_sum[k][35:32] != 4'd0) || (end_sum[k][31:0] == ROW_LIMIT);
       ends[k] = at_limit[k] ? ROW_LIMIT : end_sum[k][31:0];
     end
-    empty[0] = s1_length_zero[0] || (row_now == ROW_LIMIT);
+    empty[0] = s1_length_zero[0] || (row_now[0] == ROW_LIMIT);
     for (int k = 1; k < 8; k++) begin
       empty[k] = s1_length_zero[k] || at_limit[k-1];
     end
@@ -386,10 +396,10 @@ module sge_delta
   );
 
   always_ff @(posedge group_clk) begin
-    run_base <= base_now + s1_value_total;
+    run_base <= base_now[2] + s1_value_total;
     cursor <= overflow || (total_sum[31:0] == ROW_LIMIT) ? ROW_LIMIT : total_sum[31:0];
     seg_overflow <= (seg_overflow && !s1_first) || overflow;
-    grp_start <= row_now;
+    grp_start <= row_now[2];
     grp_ends <= ends;
     grp_values <= values;
     grp_empty <= empty;

@@ -48,6 +48,37 @@ module sge_lane (
 
   assign test_enable = scan_en || test_mode;
 
+  // Reset tree
+  // rst_n is sampled at the port and copied once for each unit, so the port sees one
+  // flop. The lane then leaves reset two cycles after the top's core, which is safe
+  // because the top opens its ports only once every lane's sts_idle has risen.
+  logic rst_sampled_n;
+  logic intake_rst_n;
+  logic header_rst_n;
+  logic payload_rst_n;
+  logic delta_rst_n;
+  logic ranges_rst_n;
+  logic merge_rst_n;
+  logic trim_rst_n;
+  logic status_rst_n;
+  logic ports_rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_sampled_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    intake_rst_n <= rst_sampled_n;
+    header_rst_n <= rst_sampled_n;
+    payload_rst_n <= rst_sampled_n;
+    delta_rst_n <= rst_sampled_n;
+    ranges_rst_n <= rst_sampled_n;
+    merge_rst_n <= rst_sampled_n;
+    trim_rst_n <= rst_sampled_n;
+    status_rst_n <= rst_sampled_n;
+    ports_rst_n <= rst_sampled_n;
+  end
+
   // intake
   logic         hin_valid;
   logic [82:0]  hin_data;
@@ -59,7 +90,7 @@ module sge_lane (
 
   sge_intake u_intake (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (intake_rst_n),
     .seg_valid (seg_valid),
     .seg_data  (seg_data),
     .seg_last  (seg_last),
@@ -85,7 +116,7 @@ module sge_lane (
 
   sge_header u_header (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (header_rst_n),
     .hin_valid      (hin_valid),
     .hin_data       (hin_data),
     .hdr_valid      (hdr_valid),
@@ -110,7 +141,7 @@ module sge_lane (
 
   sge_payload u_payload (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (payload_rst_n),
     .pin_valid   (pin_valid),
     .pin_data    (pin_data),
     .pin_last    (pin_last),
@@ -139,7 +170,7 @@ module sge_lane (
 
   sge_delta u_delta (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (delta_rst_n),
     .test_enable    (test_enable),
     .hdr_valid      (hdr_valid),
     .hdr_ready      (hdr_ready),
@@ -178,7 +209,7 @@ module sge_lane (
 
   sge_ranges u_ranges (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (ranges_rst_n),
     .rng_valid   (rng_valid),
     .rng_data    (rng_data),
     .rng_last    (rng_last),
@@ -208,7 +239,7 @@ module sge_lane (
 
   sge_merge u_merge (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (merge_rst_n),
     .test_enable       (test_enable),
     .grp_valid         (grp_valid),
     .grp_ready         (grp_ready),
@@ -245,7 +276,7 @@ module sge_lane (
 
   sge_trim u_trim (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (trim_rst_n),
     .test_enable       (test_enable),
     .cfg_runform       (cfg_runform),
     .isect_valid       (isect_valid),
@@ -271,7 +302,7 @@ module sge_lane (
   // status counters
   sge_lane_status u_status (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (status_rst_n),
     .seg_event   (seg_event),
     .isect_event (isect_event),
     .beat_event  (beat_event),
@@ -284,7 +315,7 @@ module sge_lane (
 
   // port registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ports_rst_n) begin
       seg_hdr_credit <= 1'b0;
       seg_pay_credit <= 1'b0;
       rng_credit <= 1'b0;

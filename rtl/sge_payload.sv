@@ -2,8 +2,10 @@
 // n mod 2. On a bank clash the write wins and the read waits a cycle, and in a
 // cycle without a write the reader takes a beat from each bank. Reads are
 // planned a cycle ahead from the room in a three-beat buffer, so pay_ready
-// never reaches the bank pins, and the head beat comes straight from a bank
-// while the buffer is empty.
+// never reaches the bank pins. Every beat reaches the delta unit from the
+// buffer's flops, which keeps the banks' clock-to-output off the prefix sums. A
+// beat that arrives while the banks hold no unread beat goes straight into the
+// buffer, so a segment's first beat spends one cycle here, not three.
 module sge_payload (
   input  logic         clk,
   input  logic         rst_n,
@@ -56,6 +58,7 @@ module sge_payload (
   logic         buffer_last [BUFFER_DEPTH];
   logic [1:0]   buffer_count;
 
+  logic       pass;
   logic       pop;
   logic [2:0] held_next;
   logic [1:0] buffer_count_next;
@@ -95,36 +98,56 @@ module sge_payload (
     end
   end
 
+  // With no unread beat in the banks, no read is planned, and the arriving beat is
+  // the next in order. It is still written to its bank, and the read side steps
+  // over that row, so the bank pins stay independent of the buffer.
+  assign pass = pin_valid && (stored == 8'd0) && (3'(buffer_count) + 3'(landing_count) < 3'(BUFFER_DEPTH));
+
   // head beat
   assign landing_data[0] = bank_read_data[landing_bank];
   assign landing_data[1] = bank_read_data[!landing_bank];
-  assign pay_valid = (buffer_count != 2'd0) || (landing_count != 2'd0);
-  assign pay_data = (buffer_count != 2'd0) ? buffer_data[0] : landing_data[0];
-  assign pay_last = (buffer_count != 2'd0) ? buffer_last[0] : landing_last[0];
+  assign pay_valid = buffer_count != 2'd0;
+  assign pay_data = buffer_data[0];
+  assign pay_last = buffer_last[0];
   assign pop = pay_valid && pay_ready;
 
-  // The buffer keeps the beats that were not taken, in order: its own first,
-  // then the landing ones, less the head if it was popped.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < BUFFER_DEPTH; i++) begin
-      logic [2:0] source;
-      source = 3'(i) + {2'b0, pop};
-      if (source < {1'b0, buffer_count}) begin
-        buffer_data[i] <= buffer_data[(source < 3'(BUFFER_DEPTH)) ? source[1:0] : 2'd0];
-        buffer_last[i] <= buffer_last[(source < 3'(BUFFER_DEPTH)) ? source[1:0] : 2'd0];
-      end else if (source == {1'b0, buffer_count}) begin
-        buffer_data[i] <= landing_data[0];
-        buffer_last[i] <= landing_last[0];
+  // beats joining the buffer, the landing ones and then a passed one
+  logic [255:0] joining_data [BUFFER_DEPTH];
+  logic         joining_last [BUFFER_DEPTH];
+
+  always_comb begin
+    for (int k = 0; k < BUFFER_DEPTH; k++) begin
+      if (k < 2 && 2'(k) < landing_count) begin
+        joining_data[k] = landing_data[k % 2];
+        joining_last[k] = landing_last[k % 2];
       end else begin
-        buffer_data[i] <= landing_data[1];
-        buffer_last[i] <= landing_last[1];
+        joining_data[k] = pin_data;
+        joining_last[k] = pin_last;
       end
     end
   end
 
-  assign buffer_count_next = 2'(3'(buffer_count) + 3'(landing_count) - {2'b0, pop});
+  // The buffer keeps the beats that were not taken, in order: its own first,
+  // then the joining ones, less the head if it was popped.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < BUFFER_DEPTH; i++) begin
+      logic [2:0] source;
+      logic [2:0] join_index;
+      source = 3'(i) + {2'b0, pop};
+      join_index = source - {1'b0, buffer_count};
+      if (source < {1'b0, buffer_count}) begin
+        buffer_data[i] <= buffer_data[(source < 3'(BUFFER_DEPTH)) ? source[1:0] : 2'd0];
+        buffer_last[i] <= buffer_last[(source < 3'(BUFFER_DEPTH)) ? source[1:0] : 2'd0];
+      end else begin
+        buffer_data[i] <= joining_data[(join_index < 3'(BUFFER_DEPTH)) ? join_index[1:0] : 2'd0];
+        buffer_last[i] <= joining_last[(join_index < 3'(BUFFER_DEPTH)) ? join_index[1:0] : 2'd0];
+      end
+    end
+  end
+
+  assign buffer_count_next = 2'(3'(buffer_count) + 3'(landing_count) + {2'b0, pass} - {2'b0, pop});
   assign held_next = {1'b0, buffer_count_next} + {1'b0, read_count};
-  assign stored_next = stored + {7'd0, pin_valid} - {6'd0, read_count};
+  assign stored_next = stored + {7'd0, pin_valid && !pass} - {6'd0, read_count};
 
   // Reads for the next cycle fill the buffer's room, assuming no pop.
   always_ff @(posedge clk) begin
@@ -155,9 +178,9 @@ module sge_payload (
       clash_event <= 1'b0;
     end else begin
       write_pointer <= write_pointer + {6'd0, pin_valid};
-      read_bank <= read_bank ^ (read_count == 2'd1);
+      read_bank <= read_bank ^ (read_count == 2'd1) ^ pass;
       for (int b = 0; b < 2; b++) begin
-        if (read_here[b]) begin
+        if (read_here[b] || (pass && write_here[b])) begin
           read_row[b] <= read_row[b] + 6'd1;
         end
       end
@@ -183,6 +206,10 @@ module sge_payload (
     if (rst_n && pin_valid) begin
       assert (32'(stored) + 32'(landing_count) + 32'(buffer_count) < PAY_QUEUE_DEPTH)
         else $error("sge_payload: beat pushed without a credit");
+    end
+    if (rst_n && pass) begin
+      assert (read_count == 2'd0 && read_bank == write_pointer[0] && read_row[read_bank] == write_pointer[6:1])
+        else $error("sge_payload: passed beat is not the next to read");
     end
   end
 
