@@ -32,8 +32,8 @@ test: $(VENV)/bin/pytest
 
 # Bench on the RTL, both levels' designs, with lock and design checks
 bench:
-	$(SIGNOFF) run signoff/sge_top.toml --only lock,design,bench --out $(CI_DIR)/top-function
-	$(SIGNOFF) run signoff/sge_lane.toml --only lock,design,bench --out $(CI_DIR)/lane-function
+	$(SIGNOFF) run signoff/sge_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/top-function
+	$(SIGNOFF) run signoff/sge_lane.toml --only lock,design,bench,mutants --out $(CI_DIR)/lane-function
 
 # Lane through global placement, its equivalence and the early sign-off checks
 LANE_GP := $(LANE_RESULTS)/3_3_place_gp.odb
