@@ -22,6 +22,11 @@ synthesize_level = SYNTH_THREADS=$(TOOL_THREADS) \
 # Simulation, $(SIMULATE) -f FILES.f --top TOP --seed N
 SIMULATE = $(POPPY) sim
 
+# Thread cap for a simulation, $(SIMULATE) $(call simulator_threads,N) ...
+simulator_threads = --threads $(1) --build-threads $(1)
+# Netlists run with the kit's cell models and without their timing blocks.
+SIMULATE_GATES = $(SIMULATE) -nospecify
+
 # Equivalence of a netlist with the RTL of its level,
 # $(call prove_level,TOP,SYNTH_DIR,NETLIST,WORK_DIR,LIBERTY,CONSTANTS)
 # The checker refuses a path through a symbolic link and inputs in its own
