@@ -1,6 +1,7 @@
 # Rivanna-SGE build: cases, bench, both levels' flows, checks
 
 include flow/top.mk
+include scripts/checks.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -15,6 +16,9 @@ help:
 	@echo "make bench        testbench on the RTL through the sign-off command"
 	@echo "make lane-place   lane partition through placement"
 	@echo "make top-place    top level through placement, lanes as blocks"
+	@echo "make reset-xcheck  four-state check that no control output is unknown after reset"
+	@echo "make check-targets utilization, SLVT share, channels, IR sum, cells as placed"
+	@echo "make flat-timing  timing across the hierarchy at SS and FF (routed levels)"
 	@echo "make ci           what CI runs"
 
 # Python test tools

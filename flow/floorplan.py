@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lane outline from the lane count and the synthesized standard-cell area."""
+"""Lane outline from the lane count and the standard-cell area of the base netlist with its scan flops."""
 
 import argparse
 import math
@@ -65,6 +65,10 @@ def netlist_areas(netlist, sizes):
         if not match or match.group(1) in ("module", "input", "output", "wire", "assign"):
             continue
         master = match.group(1)
+        # The base netlist is counted with its scan flops, which are swapped in after the floorplan
+        scan = re.match(r"DFFHQNx(\d+)_ASAP7_75t_(\w+)$", master)
+        if scan:
+            master = f"SDFHx{scan.group(1)}_ASAP7_75t_{scan.group(2)}"
         if master not in sizes:
             unknown.add(master)
             continue
