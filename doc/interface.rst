@@ -298,10 +298,15 @@ old values stay in use until then. While a change is pending:
   while some enabled lane has accepted a segment of a batch that the
   selection has not yet closed, so every batch that has begun on either side
   is completed,
-- the segment port accepts a new segment only for a batch that the selection
-  has already opened or closed and that its lane has not yet finished, and
-  holds ``seg_tready`` low otherwise; a segment that has begun always
-  completes.
+- the segment port passes a new segment on only for a batch that the
+  selection has already opened or closed and that its lane has not yet
+  finished; a segment that has begun always completes. Because
+  ``seg_tready`` is registered and the column is known only with the header
+  beat, the header of a segment that may not pass is still taken into the
+  port's two-beat input buffer and waits there, and ``seg_tready`` stays low
+  behind it. The held segment goes on under the new values once the change
+  applies. When the change disables the engine, it waits until ``ENABLE`` is
+  set again, and ``STATUS.BUSY`` stays set meanwhile.
 
 The boundary is reached when no batch is open on the selection side, every
 enabled lane has received the last segment of every batch the selection has
