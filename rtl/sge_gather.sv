@@ -1,9 +1,11 @@
 // Output gather along the spine, west to east, one hop at each lane column.
-// Each hop holds a main register and a skid register and takes one beat a cycle from the hop
-// upstream or from one of its two lanes, granted through registered ready signals. Where u
+// Each hop is a two-entry queue that takes one beat a cycle from the hop upstream or from one
+// of its two lanes, granted through registered ready signals. The entry write selects are
+// planned a cycle ahead and registered in copies, one for each group of bits, so a lane's beat
+// reaches its entry through one gate and lane valid only sets the entry's valid flag. Where u
 // requesting upstream lanes meet m requesting local lanes, a balance counter gives the local
 // lanes m of every u + m contested slots, so every busy lane gets an equal share of the port.
-// The main register of the east hop is the output register.
+// The east hop's entries are the output register.
 module sge_gather
   import sge_pkg::*;
 (
@@ -35,7 +37,11 @@ module sge_gather
   localparam int COUNT_BITS = $clog2(N_LANES + 1);
   localparam int BALANCE_BITS = COUNT_BITS + 2;
 
-  // Source order at every hop
+  // Each select copy drives one group of entry bits, within the fanout limit.
+  localparam int GROUP_BITS = 32;
+  localparam int GROUPS = (BEAT_BITS + GROUP_BITS - 1) / GROUP_BITS;
+
+  // Source order at every hop, and the entry select codes (one-hot, none holds)
   localparam int UPSTREAM = 0;
   localparam int NORTH = 1;
   localparam int SOUTH = 2;
@@ -48,17 +54,16 @@ module sge_gather
   end
 
   // Hop state, indexed by column
-  logic                 main_valid [COLUMNS];
-  logic                 skid_valid [COLUMNS];
-  logic [BEAT_BITS-1:0] main_beat [COLUMNS];
-  logic [BEAT_BITS-1:0] skid_beat [COLUMNS];
+  logic                 occupied [COLUMNS];
+  logic [BEAT_BITS-1:0] hop_beat [COLUMNS];
   logic [1:0]           occupancy_next [COLUMNS];
   logic [2:0]           grant [COLUMNS];
   logic [N_LANES-1:0]   request [COLUMNS];
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_hop
-    localparam int NORTH_LANE = column;
-    localparam int SOUTH_LANE = column + COLUMNS;
+    // Lane L stands in column L/2, even lanes in the north row
+    localparam int NORTH_LANE = 2 * column;
+    localparam int SOUTH_LANE = 2 * column + 1;
     localparam bit HAS_SOUTH = SOUTH_LANE < N_LANES;
 
     // Sources
@@ -73,8 +78,8 @@ module sge_gather
     logic                 pop;
 
     if (column > 0) begin : g_upstream
-      assign upstream_valid = main_valid[column-1];
-      assign upstream_beat = main_beat[column-1];
+      assign upstream_valid = occupied[column-1];
+      assign upstream_beat = hop_beat[column-1];
       assign upstream_known = occupancy_next[column-1] != 2'd0;
       assign upstream_request = request[column-1];
     end else begin : g_no_upstream
@@ -97,65 +102,111 @@ module sge_gather
       assign south_beat = '0;
     end
 
+    // Entries
+    // oldest points at the entry that leaves first, and at a valid entry whenever the hop
+    // holds one. select[e] names the source that entry e takes in this cycle, planned in the
+    // previous one, and is zero for an entry that holds.
+    logic [BEAT_BITS-1:0] entry_beat [2];
+    logic [1:0]           entry_valid;
+    logic [1:0]           entry_valid_next;
+    logic                 oldest;
+    logic                 oldest_next;
+    logic [2:0]           select [2];
+    logic [2:0]           select_next [2];
+    logic                 first_entry;
+    logic                 first_entry_next;
+    logic [1:0]           written;
+
     if (column == COLUMNS - 1) begin : g_output_pop
-      assign pop = main_valid[column] && out_tready;
+      assign pop = occupied[column] && out_tready;
     end else begin : g_hop_pop
-      assign pop = main_valid[column] && grant[column+1][UPSTREAM];
+      assign pop = occupied[column] && grant[column+1][UPSTREAM];
     end
 
-    // Writes
-    // At most two sources are granted at once, and only the two lanes, so a second beat
-    // always comes from the south lane.
-    logic                 take_upstream;
-    logic                 take_north;
-    logic                 take_south;
-    logic [1:0]           incoming;
-    logic [BEAT_BITS-1:0] first_beat;
-    logic [1:0]           occupancy;
-    logic                 keep_main;
-    logic                 promote;
+    always_comb begin
+      for (int entry = 0; entry < 2; entry++) begin
+        written[entry] = (select[entry][UPSTREAM] && upstream_valid) || (select[entry][NORTH] && north_valid)
+                         || (select[entry][SOUTH] && south_valid);
+        entry_valid_next[entry] = (entry_valid[entry] && !(pop && oldest == 1'(entry))) || written[entry];
+      end
+    end
 
-    assign take_upstream = grant[column][UPSTREAM] && upstream_valid;
-    assign take_north = grant[column][NORTH] && north_valid;
-    assign take_south = grant[column][SOUTH] && south_valid;
-    assign incoming = 2'(take_upstream) + 2'(take_north) + 2'(take_south);
-    assign first_beat = take_upstream ? upstream_beat : (take_north ? north_beat : south_beat);
-    assign occupancy = 2'(main_valid[column]) + 2'(skid_valid[column]);
-    assign occupancy_next[column] = occupancy + incoming - 2'(pop);
-    assign keep_main = main_valid[column] && !pop;
-    assign promote = pop && skid_valid[column];
+    assign occupancy_next[column] = 2'(entry_valid_next[0]) + 2'(entry_valid_next[1]);
+
+    // A beat already held is older than any written now, and of two written together the
+    // first source's beat leaves first.
+    always_comb begin
+      if (entry_valid[oldest] && !pop) begin
+        oldest_next = oldest;
+      end else if (entry_valid[!oldest]) begin
+        oldest_next = !oldest;
+      end else if (written[first_entry]) begin
+        oldest_next = first_entry;
+      end else begin
+        oldest_next = !first_entry;
+      end
+    end
 
     // Valid flags are cleared asynchronously by the synchronized reset, so that out_tvalid is
     // low from the moment rst_n falls, whatever its timing against clk.
     always_ff @(posedge clk or negedge early_rst_n) begin
       if (!early_rst_n) begin
-        main_valid[column] <= 1'b0;
+        occupied[column] <= 1'b0;
       end else if (!rst_n) begin
-        main_valid[column] <= 1'b0;
+        occupied[column] <= 1'b0;
       end else begin
-        main_valid[column] <= occupancy_next[column] != 2'd0;
+        occupied[column] <= occupancy_next[column] != 2'd0;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        skid_valid[column] <= 1'b0;
+        entry_valid <= 2'b00;
+        oldest <= 1'b0;
+        first_entry <= 1'b0;
+        select[0] <= 3'b000;
+        select[1] <= 3'b000;
       end else begin
-        skid_valid[column] <= occupancy_next[column] == 2'd2;
+        entry_valid <= entry_valid_next;
+        oldest <= oldest_next;
+        first_entry <= first_entry_next;
+        select[0] <= select_next[0];
+        select[1] <= select_next[1];
       end
     end
 
+    // Entry data
+    // An entry is written only while it is free, so a granted source that turns out not to be
+    // valid leaves harmless data behind. Each group of bits has its own copy of the selects.
+    logic [2:0] select_copy [2][GROUPS];
+    logic       hold_copy [2][GROUPS];
+    logic       oldest_copy [GROUPS];
+
     always_ff @(posedge clk) begin
-      if (keep_main) begin
-        main_beat[column] <= main_beat[column];
-        skid_beat[column] <= skid_valid[column] ? skid_beat[column] : first_beat;
-      end else if (promote) begin
-        main_beat[column] <= skid_beat[column];
-        skid_beat[column] <= first_beat;
-      end else begin
-        main_beat[column] <= first_beat;
-        skid_beat[column] <= south_beat;
+      for (int group = 0; group < GROUPS; group++) begin
+        for (int entry = 0; entry < 2; entry++) begin
+          select_copy[entry][group] <= select_next[entry];
+          hold_copy[entry][group] <= select_next[entry] == 3'b000;
+        end
+        oldest_copy[group] <= oldest_next;
       end
+    end
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      localparam int LOW = group * GROUP_BITS;
+      localparam int WIDTH = (LOW + GROUP_BITS > BEAT_BITS) ? BEAT_BITS - LOW : GROUP_BITS;
+
+      for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+        always_ff @(posedge clk) begin
+          entry_beat[entry][LOW +: WIDTH] <= ({WIDTH{select_copy[entry][group][UPSTREAM]}} & upstream_beat[LOW +: WIDTH])
+                                             | ({WIDTH{select_copy[entry][group][NORTH]}} & north_beat[LOW +: WIDTH])
+                                             | ({WIDTH{select_copy[entry][group][SOUTH]}} & south_beat[LOW +: WIDTH])
+                                             | ({WIDTH{hold_copy[entry][group]}} & entry_beat[entry][LOW +: WIDTH]);
+        end
+      end
+
+      assign hop_beat[column][LOW +: WIDTH] = oldest_copy[group] ? entry_beat[1][LOW +: WIDTH]
+                                                                 : entry_beat[0][LOW +: WIDTH];
     end
 
     // Arbitration for the next cycle
@@ -166,6 +217,8 @@ module sge_gather
     // owed the slot but not yet known lets upstream take it without charge and keeps its
     // claim. With the hop empty and nothing coming from upstream, both lanes are granted, so
     // that an idle lane's first beat moves at once.
+    logic                          take_north;
+    logic                          take_south;
     logic                          north_known;
     logic                          south_known;
     logic                          space_one;
@@ -179,6 +232,8 @@ module sge_gather
     logic                          pick_south;
     logic [2:0]                    grant_next;
 
+    assign take_north = grant[column][NORTH] && north_valid;
+    assign take_south = grant[column][SOUTH] && south_valid;
     assign north_known = north_valid && !grant[column][NORTH];
     assign south_known = south_valid && !grant[column][SOUTH];
     assign space_one = occupancy_next[column] <= 2'd1;
@@ -228,6 +283,28 @@ module sge_gather
       end
     end
 
+    // Entry plan for the next cycle
+    // The first granted source goes to a free entry, entry 0 unless it is held. When both
+    // lanes are granted the hop is empty, and the south lane takes the other entry.
+    assign first_entry_next = entry_valid_next[0];
+
+    always_comb begin
+      for (int entry = 0; entry < 2; entry++) begin
+        select_next[entry] = 3'b000;
+        if (first_entry_next == 1'(entry)) begin
+          if (grant_next[UPSTREAM]) begin
+            select_next[entry][UPSTREAM] = 1'b1;
+          end else if (grant_next[NORTH]) begin
+            select_next[entry][NORTH] = 1'b1;
+          end else if (grant_next[SOUTH]) begin
+            select_next[entry][SOUTH] = 1'b1;
+          end
+        end else if (grant_next[NORTH] && grant_next[SOUTH]) begin
+          select_next[entry][SOUTH] = 1'b1;
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         grant[column] <= 3'b000;
@@ -245,8 +322,8 @@ module sge_gather
   end
 
   // Output register
-  assign out_tvalid = main_valid[COLUMNS-1];
-  assign {out_tdest, out_tuser, out_tlast, out_tkeep, out_tdata} = main_beat[COLUMNS-1];
+  assign out_tvalid = occupied[COLUMNS-1];
+  assign {out_tdest, out_tuser, out_tlast, out_tkeep, out_tdata} = hop_beat[COLUMNS-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -259,7 +336,7 @@ module sge_gather
   always_comb begin
     busy = 1'b0;
     for (int column = 0; column < COLUMNS; column++) begin
-      busy = busy || main_valid[column] || skid_valid[column];
+      busy = busy || occupied[column];
     end
   end
 

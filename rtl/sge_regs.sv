@@ -278,16 +278,17 @@ module sge_regs
     end
   end
 
+  // Lane L stands in column L/2, the odd lanes in the south row
   assign read_lane = core_read_word[9:3] - LANE_BLOCK;
-  assign read_south = read_lane >= 7'(COLUMNS);
-  assign read_column = COLUMN_BITS'(read_south ? read_lane - 7'(COLUMNS) : read_lane);
+  assign read_south = read_lane[0];
+  assign read_column = COLUMN_BITS'(read_lane >> 1);
 
   always_ff @(posedge clk) begin
     for (int column = 0; column < COLUMNS; column++) begin
-      if (read_south && column + COLUMNS < N_LANES) begin
-        column_value[column] <= sts_data[column + COLUMNS];
+      if (read_south && 2 * column + 1 < N_LANES) begin
+        column_value[column] <= sts_data[2 * column + 1];
       end else begin
-        column_value[column] <= sts_data[column];
+        column_value[column] <= sts_data[2 * column];
       end
     end
   end

@@ -1,13 +1,14 @@
 // Segment input at the west edge.
 // Beats enter a two-entry skid buffer behind a registered seg_tready, and the head beat is
-// steered into the spine register once its lane has a header or payload credit. A segment for
+// steered into the spine registers once its lane has a header or payload credit. A segment for
 // a disabled lane or an unknown column is read through its seg_tlast and counted as a drop.
 // While a control change is pending, a header waits unless the selection stream has already
 // opened or closed its lane's batch.
 module sge_seg_in
   import sge_pkg::*;
 #(
-  parameter int BATCH_BITS = 8
+  parameter int BATCH_BITS = 8,
+  parameter int COLUMNS = (N_LANES + 1) / 2
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -20,8 +21,8 @@ module sge_seg_in
   input  logic                               seg_tlast,
 
   output logic [N_LANES-1:0]                 lane_valid,
-  output logic [255:0]                       lane_data,
-  output logic                               lane_last,
+  output logic [COLUMNS-1:0][255:0]          lane_data,
+  output logic [COLUMNS-1:0]                 lane_last,
   input  logic [N_LANES-1:0]                 lane_header_credit,
   input  logic [N_LANES-1:0]                 lane_payload_credit,
 
@@ -84,6 +85,12 @@ module sge_seg_in
     end
   end
 
+  // A beat steered now always leaves room, so the late steer only has to pass one gate on its
+  // way to seg_tready.
+  logic [1:0] buffer_count_kept;
+
+  assign buffer_count_kept = buffer_count + {1'b0, accept};
+
   // seg_tready is cleared asynchronously by the synchronized reset, so that it is low from the
   // moment rst_n falls, whatever its timing against clk.
   always_ff @(posedge clk or negedge early_rst_n) begin
@@ -92,19 +99,41 @@ module sge_seg_in
     end else if (!rst_n) begin
       seg_tready <= 1'b0;
     end else begin
-      seg_tready <= enable_next && buffer_count_next <= 2'd1;
+      seg_tready <= enable_next && (steer || buffer_count_kept <= 2'd1);
     end
   end
 
   // Head beat
+  // The wide data mux takes its select from copies of the read pointer, one for each group of
+  // 32 bits, so that the copy that steers stays lightly loaded.
+  localparam int HEAD_GROUPS = 8;
+
+  logic                 read_pointer_copy [HEAD_GROUPS];
   logic [255:0]         head_data;
   logic [LANE_BITS-1:0] head_dest;
   logic                 head_last;
+  logic                 head_batch_last;
   logic                 head_valid;
 
-  assign head_data = buffer_data[read_pointer];
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < HEAD_GROUPS; group++) begin
+      if (!rst_n) begin
+        read_pointer_copy[group] <= 1'b0;
+      end else begin
+        read_pointer_copy[group] <= read_pointer ^ steer;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int group = 0; group < HEAD_GROUPS; group++) begin
+      head_data[group * 32 +: 32] = buffer_data[read_pointer_copy[group]][group * 32 +: 32];
+    end
+  end
+
   assign head_dest = buffer_dest[read_pointer];
   assign head_last = buffer_last[read_pointer];
+  assign head_batch_last = buffer_data[read_pointer][HDR_BATCH_LAST_BIT];
   assign head_valid = buffer_count != 2'd0;
 
   // Selection state, registered where it arrives
@@ -179,7 +208,10 @@ module sge_seg_in
     end
   end
 
-  // Spine register
+  // Spine registers
+  // Each lane column has its own copy of the beat, beside the column's segment pins, so the
+  // long wire along the spine lies ahead of the copies and each copy reaches its two lanes
+  // across the spine alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_valid <= '0;
@@ -190,9 +222,21 @@ module sge_seg_in
     end
   end
 
+  logic [255:0] spine_data [COLUMNS];
+  logic         spine_last [COLUMNS];
+
   always_ff @(posedge clk) begin
-    lane_data <= head_data;
-    lane_last <= head_last;
+    for (int column = 0; column < COLUMNS; column++) begin
+      spine_data[column] <= head_data;
+      spine_last[column] <= head_last;
+    end
+  end
+
+  always_comb begin
+    for (int column = 0; column < COLUMNS; column++) begin
+      lane_data[column] = spine_data[column];
+      lane_last[column] = spine_last[column];
+    end
   end
 
   // Credits
@@ -208,6 +252,22 @@ module sge_seg_in
     end
   end
 
+  // The counts one up and one down are formed from the registers alone, so the late taken
+  // flags only select among them.
+  logic [N_LANES-1:0][HEADER_CREDIT_BITS-1:0]  header_credits_up;
+  logic [N_LANES-1:0][HEADER_CREDIT_BITS-1:0]  header_credits_down;
+  logic [N_LANES-1:0][PAYLOAD_CREDIT_BITS-1:0] payload_credits_up;
+  logic [N_LANES-1:0][PAYLOAD_CREDIT_BITS-1:0] payload_credits_down;
+
+  always_comb begin
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      header_credits_up[lane] = header_credits[lane] + 1'b1;
+      header_credits_down[lane] = header_credits[lane] - 1'b1;
+      payload_credits_up[lane] = payload_credits[lane] + 1'b1;
+      payload_credits_down[lane] = payload_credits[lane] - 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_credit_returned <= '0;
@@ -220,10 +280,16 @@ module sge_seg_in
       header_credit_returned <= lane_header_credit;
       payload_credit_returned <= lane_payload_credit;
       for (int lane = 0; lane < N_LANES; lane++) begin
-        header_credits[lane] <= header_credits[lane] - HEADER_CREDIT_BITS'(header_taken[lane])
-                                + HEADER_CREDIT_BITS'(header_credit_returned[lane]);
-        payload_credits[lane] <= payload_credits[lane] - PAYLOAD_CREDIT_BITS'(payload_taken[lane])
-                                 + PAYLOAD_CREDIT_BITS'(payload_credit_returned[lane]);
+        if (header_taken[lane] && !header_credit_returned[lane]) begin
+          header_credits[lane] <= header_credits_down[lane];
+        end else if (!header_taken[lane] && header_credit_returned[lane]) begin
+          header_credits[lane] <= header_credits_up[lane];
+        end
+        if (payload_taken[lane] && !payload_credit_returned[lane]) begin
+          payload_credits[lane] <= payload_credits_down[lane];
+        end else if (!payload_taken[lane] && payload_credit_returned[lane]) begin
+          payload_credits[lane] <= payload_credits_up[lane];
+        end
       end
     end
   end
@@ -250,7 +316,7 @@ module sge_seg_in
           lane_batches[lane] <= selection_batches_seen;
           lane_started[lane] <= 1'b0;
         end else if (header_taken[lane]) begin
-          if (head_data[HDR_BATCH_LAST_BIT]) begin
+          if (head_batch_last) begin
             lane_batches[lane] <= lane_batches[lane] + 1'b1;
             lane_started[lane] <= 1'b0;
           end else begin

@@ -96,7 +96,9 @@ module sge_sel_decode
       closed_recently <= 1'b0;
     end else begin
       batch_open <= batch_open_next;
-      batches <= batches + BATCH_BITS'(closing);
+      if (closing) begin
+        batches <= batches + 1'b1;
+      end
       closed_recently <= closing;
     end
   end
@@ -133,12 +135,33 @@ module sge_sel_decode
     end
   end
 
+  // Skip and take are read through copies of the read pointer, so the adders do not wait for
+  // one heavily loaded select.
+  logic        skip_read_pointer;
+  logic        take_read_pointer;
+  logic [31:0] head_skip;
+  logic [31:0] head_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_read_pointer <= 1'b0;
+      take_read_pointer <= 1'b0;
+    end else begin
+      skip_read_pointer <= read_pointer ^ pop;
+      take_read_pointer <= read_pointer ^ pop;
+    end
+  end
+
+  assign head_skip = buffer_data[skip_read_pointer][63:32];
+  assign head_take = buffer_data[take_read_pointer][31:0];
+
   always_ff @(posedge clk) begin
     if (word_advance) begin
-      word_skip <= buffer_data[read_pointer][63:32];
-      word_take_zero <= buffer_data[read_pointer][31:0] == '0;
-      word_span <= {1'b0, buffer_data[read_pointer][63:32]} + {1'b0, buffer_data[read_pointer][31:0]};
-      word_span_less_one <= buffer_data[read_pointer][63:32] + buffer_data[read_pointer][31:0] - 32'd1;
+      word_skip <= head_skip;
+      word_take_zero <= head_take == '0;
+      word_span <= {1'b0, head_skip} + {1'b0, head_take};
+      // skip + take - 1 in carry-save form, which leaves one carry chain in the cycle
+      word_span_less_one <= ~(head_skip ^ head_take) + ((head_skip | head_take) << 1);
       word_last <= buffer_last[read_pointer];
     end
   end
@@ -262,9 +285,10 @@ module sge_sel_decode
     end
   end
 
+  // Lane L stands in column L/2
   for (genvar lane = 0; lane < N_LANES; lane++) begin : g_lane_range
-    assign lane_data[lane] = column_data[lane % COLUMNS];
-    assign lane_last[lane] = column_last[lane % COLUMNS];
+    assign lane_data[lane] = column_data[lane / 2];
+    assign lane_last[lane] = column_last[lane / 2];
   end
 
   assign idle = buffer_count == 2'd0 && !word_valid && !end_pending && !entry_valid && lane_valid == '0;

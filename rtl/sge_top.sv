@@ -78,8 +78,8 @@ module sge_top
 
   // Lane ports
   logic [N_LANES-1:0]                  segment_valid;
-  logic [255:0]                        segment_data;
-  logic                                segment_last;
+  logic [(N_LANES+1)/2-1:0][255:0]     segment_data;
+  logic [(N_LANES+1)/2-1:0]            segment_last;
   logic [N_LANES-1:0]                  header_credit;
   logic [N_LANES-1:0]                  payload_credit;
   logic [N_LANES-1:0]                  range_valid;
@@ -278,8 +278,8 @@ module sge_top
       .clk            (clk),
       .rst_n          (lane_rst_n[lane]),
       .seg_valid      (segment_valid[lane]),
-      .seg_data       (segment_data),
-      .seg_last       (segment_last),
+      .seg_data       (segment_data[lane / 2]),
+      .seg_last       (segment_last[lane / 2]),
       .seg_hdr_credit (header_credit[lane]),
       .seg_pay_credit (payload_credit[lane]),
       .rng_valid      (range_valid[lane]),

@@ -64,25 +64,78 @@ puts [format "lanes: %d in %d columns, channels %.2f um, spine %.2f um" \
 
 check_macros
 
+# Register regions
+# Each region holds the registers whose names match the expression, with the escapes of the
+# netlist taken out, in one box given in microns. Other cells may share the box.
+proc place_in_region {name box expression} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x_low y_low x_high y_high
+  odb::dbBox_create $region $x_low $y_low $x_high $y_high
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp $expression [string map {\\ {}} [$inst getName]]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {!$members} {
+    error "lanes.tcl: no cell matches $expression for region $name"
+  }
+  puts [format "region %-16s %4d cells in %.1f %.1f %.1f %.1f" $name $members {*}$box]
+}
+
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / double($dbu)}]
+set spine_south [expr {$south_y + $lane_height}]
+set spine_middle [expr {($spine_south + $north_y) / 2.0}]
+
 # Selection skid buffer
-# sel_* arrive with 35% of the cycle left, so the buffer's registers are held
-# to the north end of the centre channel, beside their pins.
+# sel_* arrive with 35% of the cycle left, so the buffer, the sel_ready flop and the batch
+# state that accepted words update are held to the north end of the centre channel, beside
+# their pins.
 set centre [expr {max(1, $columns / 2) * $pitch}]
 set skid_depth 20.0
-set region [odb::dbRegion_create $block selection_skid]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region \
-  [expr {round(($centre - $channel / 2.0) * $dbu)}] [expr {round(($die_height - $skid_depth) * $dbu)}] \
-  [expr {round(($centre + $channel / 2.0) * $dbu)}] [expr {round($die_height * $dbu)}]
-set group [odb::dbGroup_create $region selection_skid]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match {u_sel_decode.buffer_*} [$inst getName]]} {
-    $group addInst $inst
-    incr members
+place_in_region selection_skid \
+  [list [expr {$centre - $channel / 2.0}] [expr {$die_height - $skid_depth}] [expr {$centre + $channel / 2.0}] $die_height] \
+  {^u_sel_decode\.(buffer_|sel_ready|batch|closed_recently)}
+
+# Segment skid buffer
+# seg_* leave about 490 ps to the first flop, so the skid entries and the seg_tready flop
+# stand at the west end of the spine, beside their pins.
+set skid_width 14.0
+place_in_region segment_skid \
+  [list $core_west $spine_south [expr {$core_west + $skid_width}] $north_y] \
+  {^u_seg_in\.(buffer_data|buffer_dest|buffer_last|seg_tready)}
+
+# Segment spine registers
+# Each column's copy of the segment beat stands in the spine under the middle of its lanes'
+# segment pins. The lanes' valid flags stay free, because their steering logic sits at the
+# west end and the flag leaves more of the cycle for the wire after its flop than before.
+set spine_register_width 24.0
+set spine_register_height 16.0
+for {set column 0} {$column < $columns} {incr column} {
+  set seg_west Inf
+  set seg_east -Inf
+  foreach lane $lanes {
+    lassign $lane index inst
+    if {$index / 2 != $column} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[string match {seg_data*} [[$iterm getMTerm] getName]]} {
+        set box [$iterm getBBox]
+        set seg_west [expr {min($seg_west, [$box xMin] / double($dbu))}]
+        set seg_east [expr {max($seg_east, [$box xMax] / double($dbu))}]
+      }
+    }
   }
+  set seg_middle [expr {($seg_west + $seg_east) / 2.0}]
+  place_in_region segment_spine_$column \
+    [list [expr {$seg_middle - $spine_register_width / 2.0}] [expr {$spine_middle - $spine_register_height / 2.0}] \
+          [expr {$seg_middle + $spine_register_width / 2.0}] [expr {$spine_middle + $spine_register_height / 2.0}]] \
+    "^u_seg_in\\.(spine_data|spine_last)\\\[$column\\\]"
 }
-if {!$members} {
-  error "lanes.tcl: no registers of the selection skid buffer"
-}
-puts "selection skid: $members cells in the north end of the centre channel"
