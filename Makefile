@@ -69,6 +69,6 @@ runs/img/sge_lane_place.png: $(LANE_RESULTS)/3_place.def flow/scripts/image.tcl
 
 readme-picture: runs/img/sge_lane_place.png
 
-ci: tools-present test bench lane-place lane-prove early-lane top-synth early-top check-floorplan
+ci: tools-present test reset-xcheck bench lane-place lane-prove early-lane top-synth early-top check-floorplan
 
 .PHONY: help cases test bench readme-picture lane-gp early-lane early-top check-floorplan ci

@@ -322,8 +322,19 @@ module sge_gather
   end
 
   // Output register
+  // The control fields are qualified by out_tvalid. The hop entries and the lanes' output
+  // registers carry no reset, and this keeps keep, last and user known while no beat is offered.
+  logic [LANE_BITS-1:0] beat_dest;
+  logic                 beat_user;
+  logic                 beat_last;
+  logic [63:0]          beat_keep;
+
   assign out_tvalid = occupied[COLUMNS-1];
-  assign {out_tdest, out_tuser, out_tlast, out_tkeep, out_tdata} = hop_beat[COLUMNS-1];
+  assign {beat_dest, beat_user, beat_last, beat_keep, out_tdata} = hop_beat[COLUMNS-1];
+  assign out_tdest = beat_dest & {LANE_BITS{out_tvalid}};
+  assign out_tuser = beat_user & out_tvalid;
+  assign out_tlast = beat_last & out_tvalid;
+  assign out_tkeep = beat_keep & {64{out_tvalid}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
