@@ -67,7 +67,12 @@ runs/img/sge_lane_place.png: $(LANE_RESULTS)/3_place.def flow/scripts/image.tcl
 		openroad -no_init -exit flow/scripts/image.tcl > $(BUILD_DIR)/readme_picture.log 2>&1
 	convert $(BUILD_DIR)/readme_picture.png -colors 16 PNG8:$@
 
-readme-picture: runs/img/sge_lane_place.png
+# The top's picture, scaled to 1,000 pixels across
+runs/img/sge_top_place.png: $(TOP_DIR)/sge_top_place.png
+	mkdir -p $(@D)
+	convert $< -resize 1000x -colors 16 PNG8:$@
+
+readme-picture: runs/img/sge_lane_place.png runs/img/sge_top_place.png
 
 ci: tools-present test reset-xcheck bench lane-place lane-prove early-lane top-synth early-top check-floorplan
 

@@ -13,4 +13,6 @@ ID     Level   Stage reached  WNS (ps)   TNS (ps)   Hold (ps) Overflow DRC count
 r01    lane    placement      -33.9      -1,309.5   -18.5     0.10     not run   35,631 5,265.3    ``67a2f5c``, 8 lanes
 r02    top     placement      -450.6     -100,914   +6.5      n/a      not run   64,276 7,230      ``67a2f5c``, 8 lanes
 r03    lane    placement      -17.6      -77.0      -18.0     0.10     not run   35,796 5,276.2    ``1e3fa9a``, 6 lanes
+r04    lane    placement      -0.5       -3.2       -17.9     0.10     not run   35,334 5,258      ``a1d4dd0``
+r05    top     placement      +40.4      0          +11.0     0.10     not run   35,261 4,578.3    ``b97c5f5``
 ====== ======= ============== ========== ========== ========= ======== ========= ====== ========== ========================
