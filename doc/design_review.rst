@@ -6,12 +6,14 @@ and who had only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets, and each row below is a fault shown
 with its failing case. Cases R1 to R12 come from that review and S1 to S5
 from a second review of the plan. Cases T1 to T4 were found later, while the
-plan was written out in full. Every case was accepted, and the plan or the
-Interface specification now carries the fix.
+plan was written out in full, and cases L1 to L3 by the testbench and the
+first top placement once the RTL existed. Every case was accepted, and the
+plan, the Interface specification or the RTL now carries the fix.
 
-No bench run, run of our own scripts or layout run is recorded yet, so every
-test or run in the last column is planned. Bench runs are named as in the
-plan's section Verification.
+The last column names what covers each case. A bench run that is named
+alone passes on the RTL, and a run ID refers to the run records. Where the
+covering check has not been run yet, the row says so. Bench runs are named
+as in the plan's section Verification.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +35,8 @@ plan's section Verification.
        lane's range queue, and the merge pairs it with the header's
        last-of-batch flag. A batch holds at most 2^32 - 1 rows, and a word
        that overruns it is an error.
-     - Bench runs batches and random
+     - Bench run batches. The random run covers it too but fails for now
+       (case L3)
    * - R2
      - High
      - A three-column query on 8 lanes. Lanes 3 to 7 get no segments and
@@ -49,7 +52,7 @@ plan's section Verification.
        range take 23 cycles, and one-row runs in dense form 31, against 18.
      - A segment's first beat closes one cycle after its first entry,
        partial if need be.
-     - Bench run latency
+     - Bench run latency, 16 cycles at worst
    * - R4
      - Medium
      - One-beat segments every other cycle meet the reader on its own bank
@@ -99,7 +102,7 @@ plan's section Verification.
        total.
      - Each bump is a row of feed points along its pad on the M9 straps. The
        shares are 0.8% for the lane and 2.2% for the top.
-     - Sign-off IR drop at both levels, IR-sum script
+     - Sign-off IR drop at both levels and the IR-sum script, not run yet
    * - R10
      - Medium
      - Lane views written with a driving cell on ``clk``, or with several
@@ -108,21 +111,23 @@ plan's section Verification.
      - Views per corner, each in a session of its own, from constraints
        without a driving cell. Flat timing is the reference, and the lane
        keeps 6 ps of hold margin on its port paths.
-     - Flat-timing script at SS and FF, against the top's sign-off
+     - Flat-timing script at SS and FF, against the top's sign-off, not run
+       yet
    * - R11
      - Medium
      - About 686 SRAM inputs per lane need hold buffers (about 3,400 cells),
        which the synthesis count and the utilization leave out, so 8 lanes
        land near 233,000 cells as placed.
-     - ``N_LANES`` is chosen on the count as placed. The SRAM clock pins are
-       hung on the register tree after it is built.
-     - Trial synthesis and placement record, with cells as placed per level
+     - ``N_LANES`` is chosen on the count as placed, which gave six lanes.
+       The SRAM clock pins are hung on the register tree after it is built.
+     - r01 to r03 for the choice, r04 and r05 for the latest counts. The
+       hold buffers come with the clock trees, not built yet
    * - R12
      - Medium
      - With 6 lanes of 100 x 90 um the top is 1.4:1, not 2:1.
-     - The lane's aspect ratio is chosen with ``N_LANES`` (about
-       126 x 76 um for 6).
-     - Floorplan checker, channels script
+     - The lane's aspect ratio is chosen with ``N_LANES``. The lane is now
+       149.0 x 92.9 um and the top 477.4 x 241.9 um (1.97:1).
+     - r05, floorplan checker, channels script
    * - S1
      - High
      - A dense DELTA segment of 64 rows under the single range [0, 8). Its
@@ -172,8 +177,8 @@ plan's section Verification.
        the sign-off measures them, and its clock check holds the port
        registers within 5% or 30 ps of that mean. The ``sel_ready`` flop
        stays at the north edge beside its port. The rule is in the plan
-       (Budgets, Timing), and the top's clock tree is not built yet.
-     - The top's sign-off timing at its first routed run
+       (Budgets, Timing).
+     - The top's sign-off timing at its first routed run, not run yet
    * - T1
      - High
      - The top's segment input leaves reset as soon as the synchronizer
@@ -181,9 +186,10 @@ plan's section Verification.
        the first cycle after release is accepted and forwarded to a lane
        still in reset, so it is lost and the lane frames the first payload
        beat as a header.
-     - Every core flop takes its reset from the same pipeline depth, and the
-       port handshake outputs are also gated by the synchronizer's output,
-       so they drop at once and release with the lanes (plan, Reset
+     - The port handshake outputs are also gated by the synchronizer's
+       output, so they drop at once. Since r04 the lanes leave reset two
+       cycles after the top's core, and the top opens its ports only after
+       every lane's ``sts_idle`` has been high for 4 cycles (plan, Reset
        pipeline).
      - Bench run core_reset, four-state reset simulation
    * - T2
@@ -205,9 +211,9 @@ plan's section Verification.
        halo of 10 um, the four macros of a lane of about 106 x 89 um block about
        2,590 um2 around them and leave about 2,780 um2 for 2,700 um2 of
        logic, before the hold buffers and the scan swap add about 560 um2.
-     - A keep-out of 2 um around every macro, which leaves about 4,830 um2,
-       67% full (estimate) (plan, Floorplan).
-     - Floorplan checker, the lane's first placement
+     - A keep-out of 2 um around every macro (plan, Floorplan).
+     - r01 placed the lane with it, and the floorplan checker measures each
+       macro's clearance
    * - T4
      - Medium
      - Pin counts against their edges at the pin placer's default spacing of
@@ -215,7 +221,42 @@ plan's section Verification.
        configuration, scan out) on M5 need 59.6 um of the 41.7 um between
        the middle and the range register file. The top's 583 output pins on
        M4 need 56.0 um of the 50 um spine end.
-     - Pins may take consecutive tracks, 868 on each lane half and 1,041 at
-       each spine end, and the pin scripts place every pin themselves (plan,
-       Pins).
-     - Floorplan checker, the first floorplan of each level
+     - Pins may take consecutive tracks, and the pin scripts place every pin
+       themselves (plan, Pins). The six-lane lane has 63.3 um a half, but the
+       top's output pins still need the fix.
+     - r01 and r02 placed every pin, and the floorplan checker holds pin
+       sides and layers
+   * - L1
+     - High
+     - The first top placement (r02), traced back in r05. The RTL put lanes
+       c and c + ``N_LANES``/2 in gather column c (c and c + 3 with six
+       lanes), while the floorplan puts lanes 2c and 2c + 1 there, so most
+       lanes' 581-bit outputs crossed columns to reach their hop. Repair hung
+       about 18,600 buffers on lane outputs, and the top placed at
+       -450.6 ps WNS with 64,276 cells.
+     - The gather maps column c to lanes 2c and 2c + 1, as placed. Each hop is
+       a two-entry queue with its write selects planned a cycle ahead and
+       registered in copies of 32 bits.
+     - r05, +40.4 ps WNS and 35,261 cells at placement. Bench run share
+   * - L2
+     - Medium
+     - The four-state reset simulation from an unknown start. After
+       ``rst_n`` has acted, ``out_tvalid`` is low but ``out_tkeep``,
+       ``out_tlast`` and ``out_tuser`` stay unknown, because they come from
+       gather entries and lane output registers that have no reset.
+     - The output's control fields (keep, last, user, dest) are masked with
+       ``out_tvalid``.
+     - Four-state reset simulation
+   * - L3
+     - High
+     - The random run writes ``ENABLE`` = 0 while segments run ahead of the
+       selection (case p0, disable in cycle 507). The header of segment 126,
+       for column 2 in batch 5, is taken in cycle 1223 with the change still
+       pending. ``seg_tready`` is registered and the column arrives only with
+       the header, so the port cannot refuse it as the Control changes rule
+       then required, and the engine never stops with nothing pending
+       (``STATUS`` stays at 0x3F08).
+     - The Interface specification (Control changes) now lets such a header
+       wait in the port's two-beat input buffer with ``seg_tready`` low
+       behind it, and go on under the new values once the change applies.
+     - Bench run random, which fails until it checks the new wording

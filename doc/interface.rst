@@ -8,8 +8,8 @@ dense values or as run records. This document specifies what is seen at the
 top-level ports, at the APB registers and at the lane partition's ports. It is
 written so that a testbench and a reference model can be built from it alone.
 
-Identical lanes (``N_LANES`` in ``sge_pkg``, 8 planned, 6 to 8 allowed) each
-process one column.
+Identical lanes (``N_LANES`` in ``sge_pkg``, six in this design, 6 to 8
+allowed) each process one column.
 Lane ``L`` is column ``L``, and every segment and output beat names its
 column in ``tdest``.
 
@@ -302,9 +302,9 @@ old values stay in use until then. While a change is pending:
   selection has already opened or closed and that its lane has not yet
   finished; a segment that has begun always completes. Because
   ``seg_tready`` is registered and the column is known only with the header
-  beat, the header of a segment that may not pass is still taken into the
-  port's two-beat input buffer and waits there, and ``seg_tready`` stays low
-  behind it. The held segment goes on under the new values once the change
+  beat, the beats of a segment that may not pass (its header, and the beat
+  after it) are still taken into the port's two-beat input buffer until it
+  is full, and wait there with ``seg_tready`` low. The held segment goes on under the new values once the change
   applies. When the change disables the engine, it waits until ``ENABLE`` is
   set again, and ``STATUS.BUSY`` stays set meanwhile.
 

@@ -5,11 +5,11 @@ Rivanna-SGE filters compressed column segments on their way from the flash
 data path to the host. Segment beats arrive on a 256-bit stream, each segment
 is decoded into runs of values, the runs are intersected with the row ranges
 that a selection stream names, and the surviving rows leave on a 512-bit
-stream as dense values or as run records. ``N_LANES`` identical lanes
-(default 8) do the work, one column each. The top around them steers input
-beats by column, decodes and broadcasts the selection, gathers lane output
-and holds the APB registers. The block is closed in ASAP7 at 943 ps
-(1.06 GHz).
+stream as dense values or as run records. Six identical lanes
+(``N_LANES`` in ``sge_pkg``) do the work, one column each. The top around
+them steers input beats by column, decodes and broadcasts the selection,
+gathers lane output and holds the APB registers. The block is implemented in
+ASAP7 at 943 ps (1.06 GHz).
 
 This plan is the block's specification. What is seen at the top-level ports,
 the registers and the lane's ports is specified in the Interface
@@ -96,9 +96,13 @@ Consecutive payload beats alternate banks, so the writer and the reader
 normally use opposite banks. On a clash the write wins and the read waits one
 cycle (counted in ``CLASHES``). In a cycle with no write, the reader reads
 both banks into a two-beat buffer, so a backlog still drains at one beat a
-cycle. A segment ends on its stored ``seg_tlast``, which keeps the lane's
-framing right when the beats disagree with the run count. A DELTA beat counts
-as one span of 8 rows, so a range that covers it retires in one intersection.
+cycle. A beat that arrives while the banks hold no unread beat goes straight
+into that buffer, which keeps the bank's clock-to-output out of the prefix
+sums and saves a cycle of latency (r04).
+
+A segment ends on its stored ``seg_tlast``, which keeps the lane's framing
+right when the beats disagree with the run count. A DELTA beat counts as one
+span of 8 rows, so a range that covers it retires in one intersection.
 
 Three loops set the lane's timing, and their structure is fixed in the RTL
 from the first synthesis:
@@ -107,8 +111,12 @@ from the first synthesis:
   ahead of time and selects them with the decision. The decision is
   replicated before it fans out to the 256-bit trim muxes.
 - The delta base loop keeps only the 32-bit add of the running base in the
-  cycle.
+  cycle. The first-group flag has six copies, each driving its own selects
+  (r04).
 - The trim packer is a registered two-stage rotate.
+
+One flop samples ``rst_n`` at the lane port, and a registered copy of it
+resets each unit, so the port sees a single load (r04).
 
 Memories
 ~~~~~~~~
@@ -161,19 +169,22 @@ Top
      - Work
    * - Segment input
      - ``sge_seg_in``
-     - West-edge skid buffer with a registered ``seg_tready``. Steers each
-       segment by ``seg_tdest`` against per-lane header and payload credits,
-       and drops a segment for a disabled lane or a ``seg_tdest`` of
-       ``N_LANES`` or more through its ``seg_tlast``
+     - Two-beat skid buffer and the ``seg_tready`` flop, held at the west
+       edge. Steers each segment by ``seg_tdest`` against per-lane header and
+       payload credits into one spine register per lane column, placed under
+       its lanes' pins. Drops a segment for a disabled lane or a
+       ``seg_tdest`` of ``N_LANES`` or more through its ``seg_tlast``
    * - Selection decoder
      - ``sge_sel_decode``
      - North-edge skid buffer in the centre channel. Turns skip and take into
-       ranges and broadcasts a range when every enabled lane has a range
-       credit
+       ranges, with ``skip + take - 1`` in carry-save form, and broadcasts a
+       range when every enabled lane has a range credit
    * - Gather
      - ``sge_gather``
-     - A chain along the spine from west to east, one registered hop with a
-       skid buffer at each lane column. The last hop is the output register
+     - A chain along the spine from west to east, with a two-entry queue as
+       the hop at each lane column. The east hop's entries are the output
+       register, and the output's control fields are qualified by
+       ``out_tvalid``
    * - Registers
      - ``sge_regs``
      - APB4 slave in the ``pclk`` domain, pending control changes, counter
@@ -186,6 +197,14 @@ Top
 Every transfer across the lane boundary is registered on both sides.
 Segment beats and ranges flow on credits, and lane output uses valid and
 ready with a skid buffer, so no combinational path crosses the boundary.
+
+Gather column c takes lanes 2c (north) and 2c + 1 (south), as they are
+placed. A hop's entry write selects are planned a cycle ahead and registered
+in copies, one for every 32 bits, so a lane's beat reaches its entry through
+one gate and lane valid only sets the entry's valid flag (r05). The hop
+entries and the lanes' output registers have no reset, which is why
+``out_tkeep``, ``out_tlast``, ``out_tuser`` and ``out_tdest`` are masked with
+``out_tvalid``.
 
 A registered request vector (one bit a lane) runs along the gather chain. At
 a hop where u requesting upstream lanes meet m requesting local lanes, the
@@ -204,38 +223,73 @@ Pipeline and latency
 
 The limit is 18 cycles from a segment's header beat at the west edge to its
 first output beat at the east edge, with the engine idle and the range
-already queued. The worst case is dense output from the westmost lane column:
+already queued. The latency run measures it from the cycle in which the
+header is taken to the first cycle of ``out_tvalid``, on lane 0 in the
+westmost column, and prints ``FIGURE first_beat_latency_cycles 16``. The
+steps below follow the first payload beat through the RTL's registers and
+add up to what the run measures for each of its three segments:
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 16 16 16
 
    * - Step
-     - Cycles
+     - DELTA dense
+     - RUN, run form
+     - RUN dense
    * - Header beat ahead of the first payload beat
      - 1
-   * - Input register and steering
      - 1
-   * - Spine to the lane's intake register
      - 1
-   * - Payload bank write, then read
-     - 2
+   * - Length beat after the value beat
+     - 0
+     - 1
+     - 1
+   * - Input skid buffer
+     - 1
+     - 1
+     - 1
+   * - Spine register of the lane column
+     - 1
+     - 1
+     - 1
+   * - Lane intake register
+     - 1
+     - 1
+     - 1
+   * - Payload read buffer, past the banks
+     - 1
+     - 1
+     - 1
    * - Delta
+     - 2
+     - 2
      - 2
    * - Merge
      - 2
+     - 2
+     - 2
+   * - First beat closes one cycle after its first entry
+     - 1
+     - 1
+     - 1
    * - Trim, including the lane's output register
      - 2
-   * - Second half of a dense beat
-     - 1
-   * - Gather, four hops (the last is the output register)
-     - 4
-   * - Total
+     - 2
+     - 2
+   * - Gather, three hops (the last is the output register)
+     - 3
+     - 3
+     - 3
+   * - Total, as measured
+     - 15
+     - 16
      - 16
 
-That leaves two cycles of margin. Run form and short runs keep this latency
-because a segment's first beat closes one cycle after its first entry,
-partial if need be. The latency run measures it (planned).
+A RUN segment's first run needs its length, which comes in the beat after
+the value deltas, so RUN segments take one cycle more. In the DELTA case the
+first beat closes when the second group of 8 values fills it. That leaves
+two cycles of margin.
 
 Clocks and resets
 -----------------
@@ -323,13 +377,18 @@ Reset pipeline
 
 The synchronized core reset reaches each lane through a pipeline of its own,
 two registered stages along the spine, and the top's own logic takes a
-pipeline of the same depth. Every core flop therefore leaves reset in the
-same cycle, and no beat or range is sent to a lane that is still in reset.
+pipeline of the same depth. Inside the lane, the port flop and the copy for
+each unit add two more cycles, so the lanes enter and leave reset two cycles
+after the top's core. The top therefore opens its ports only after every
+lane's ``sts_idle`` has been high for 4 cycles in a row (the same settling
+count that a control change waits for), and ``sts_idle`` is low while a lane
+is in reset. No beat or range is sent to a lane that is still in reset.
+
 The port handshake outputs (``seg_tready``, ``sel_ready``, ``out_tvalid``)
 also take the synchronizer's output before the pipeline, so they drop in the
-cycle after ``rst_n`` falls and stay low until the pipeline releases (plan
-review, case T1). The minimum ``rst_n`` pulse of 16 cycles covers the
-synchronizer and the pipeline.
+cycle after ``rst_n`` falls and stay low until the ports open (plan review,
+case T1). The minimum ``rst_n`` pulse of 16 cycles covers the synchronizer
+and both pipelines.
 
 What each reset does alone:
 
@@ -346,7 +405,7 @@ What each reset does alone:
        copies of the control values. A core counter read in progress ends
        with ``apb_pslverr``
      - ``CTRL`` and ``LANE_MASK``, which stay readable and writable
-     - The idle core takes the control values at once
+     - The core takes the control values once every lane reports idle
    * - ``presetn``
      - ``CTRL`` and ``LANE_MASK`` (to their defaults), the APB handshake
      - All core state, and traffic goes on
@@ -393,7 +452,9 @@ banks and out at the south east. Every macro has a keep-out of 2 um (plan
 review, case T3).
 
 The outline follows from 51% utilization, counted as the standard-cell area
-of the base netlist over the core area less the macro area:
+of the base netlist, with its scan flops, over the core area less the macro
+area. Synthesis maps plain flops and the scan flops are swapped in after the
+floorplan, so the floorplan script counts every flop at its scan cell's area:
 
 .. list-table::
    :header-rows: 1
@@ -408,64 +469,48 @@ of the base netlist over the core area less the macro area:
    * - Range register file, 8.36 x 28.0
      - 234
    * - Macros
-     - 3,627
-   * - Logic, 24,000 cells at about 0.11 um2 (estimate)
-     - 2,700
-   * - Core at 51% (3,627 + 2,700 / 0.51)
-     - 8,921
+     - 3,627.2
+   * - Standard cells of the base netlist, scan flops counted
+     - 4,863.0
+   * - Core at 51% (3,627.2 + 4,863.0 / 0.51)
+     - 13,162
 
-The floorplan script shapes that core so that the top comes out at 2:1, adds
-a margin of about 1 um for the rings, and rounds the die up to the site and
-track grid. At the estimate this gives a lane of 105.8 x 88.6 um for 7 or 8
-lanes and 125.7 x 75.6 um for 6 (50.3% and 49.3% after rounding). At RTL
-freeze the script takes the base netlist's real area, and the outline is
-fixed from then on. In the 8-lane outline the banks leave a 37.6 um channel
-between them and a south band 39.6 um high, which takes either register file.
-After the keep-outs about 4,830 um2 remain for cells. The scan swap (about
-0.07 um2 more per flop, on about 5,000 flops) and the hold buffers (about
-200 um2) bring that area to about 67% full (estimate).
+The script shapes that core so that the top comes out near 2:1, adds a
+margin of about 1 um for the rings, and rounds the die up to the site and
+track grid. This gives a lane of 149.040 x 92.880 um, 49.9% full after the
+rounding. The first estimate, 2,700 um2 of logic at 24,000 cells, fell well
+short of the first synthesis (r01) and is no longer used. The outline is
+fixed at RTL freeze.
 
 Top
 ~~~
 
-The lanes stand in two rows of ``ceil(N_LANES/2)``. Lane L sits in column
-L/2, the even lanes in the north row in R0 and the odd ones in the south row
-mirrored about x, so every lane's pins face the spine between the rows. With
-7 lanes the east slot of the south row stays empty. Lanes of a row are 10 um
-apart (12 um at most), and the channel check measures these gaps. The spine
-is the routing region between the rows, sized from its wires.
+The six lanes stand in two rows of three. Lane L sits in column L/2, the
+even lanes in the north row in R0 and the odd ones in the south row mirrored
+about x, so every lane's pins face the spine between the rows. Gather column
+c therefore takes lanes 2c and 2c + 1. Lanes of a row are 10 um apart
+(12 um at most), and the channel check measures these gaps. The spine is the
+routing region between the rows, sized from its wires.
 
-The spine carries about 930 east-west wires at its busiest point, namely the
-segment bus (264), the gather chain (532), the ranges (70), and the status,
+The spine carries about 980 east-west wires at its busiest point, namely the
+segment bus (264), a gather link (581), the ranges (70), and the status,
 credit and reset wires. They run on the two horizontal layers that the top
 has under M7. The platform's technology LEF and track definitions give M4 a
 48 nm pitch and M6 a 64 nm pitch, which is 20.8 + 15.6 = 36.5 tracks per um.
-At 60% of the tracks, 930 wires need 930 / (0.6 x 36.5) = 42.5 um. We set the
-spine at 50 um, and the rest leaves room for the via stacks from the power
-mesh and for pin access to the hop registers.
+At 60% of the tracks, 980 wires need 980 / (0.6 x 36.5) = 44.7 um. We set
+the spine at 50 um, and the rest leaves room for the via stacks from the
+power mesh and for pin access to the hop registers.
 
 Each lane column takes its lane's width and one 10 um channel, and the height
-is two lanes, the spine and 5 um of edges:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 42 42
-
-   * - Lanes
-     - Width
-     - Height
-   * - 8 or 7
-     - 4 x (105.8 + 10) = 463 um
-     - 2 x 88.6 + 50 + 5 = 232 um (2.0:1)
-   * - 6
-     - 3 x (125.7 + 10) = 407 um
-     - 2 x 75.6 + 50 + 5 = 206 um (2.0:1)
+is two lanes, the spine and 5 um of edges. The width is
+3 x (149.04 + 10) = 477.1 um and the height 2 x 92.88 + 50 + 5 = 240.8 um,
+which the grid rounds up to a die of 477.4 x 241.9 um (1.97:1, r05).
 
 The segment input pins sit at the spine's west end and the output pins at its
-east end. The selection ports sit at the north edge of the centre channel
-(between the second and third lane columns, or the first and second with 6
-lanes), and the APB, clock, reset and test ports at its south edge, with the
-clocks in the middle where the trees start.
+east end. The selection ports sit at the north edge of the centre channel,
+between the first and second lane columns, and the APB, clock, reset and
+test ports at its south edge, with the clocks in the middle where the trees
+start.
 
 Pins
 ~~~~
@@ -473,7 +518,7 @@ Pins
 Pins may take consecutive tracks of their layer, and no lane pin sits under
 a register file. The lane's west half holds the segment, range and scan-in
 pins and ``rst_n``, and its east half the output, status, configuration and
-scan-out pins, with ``clk`` at the middle. In the 8-lane outline:
+scan-out pins, with ``clk`` at the middle. In the six-lane outline:
 
 .. list-table::
    :header-rows: 1
@@ -487,13 +532,13 @@ scan-out pins, with ``clk`` at the middle. In the 8-lane outline:
    * - Lane, west half
      - 334
      - M5
-     - 41.7
-     - 868
+     - 63.3
+     - 1,318
    * - Lane, east half
      - 621
      - M5
-     - 41.7
-     - 868
+     - 63.3
+     - 1,318
    * - Top, west end of the spine
      - 262
      - M4
@@ -515,9 +560,12 @@ scan-out pins, with ``clk`` at the middle. In the 8-lane outline:
      - 10
      - 208
 
-At the pin placer's default spacing of two tracks the lane's east half would
-need 59.6 um and the top's output pins 56.0 um, which is why the pin scripts
-place every pin themselves (plan review, case T4).
+A lane half runs from the middle of the south edge to the keep-out of its
+register file. The pin script leaves free the tracks beside the supply
+straps, and where a half has more pins than every second free M5 track it
+alternates M5 and M3. At the pin placer's default spacing of two tracks the
+top's 583 output pins would need 56.0 um of the 50 um spine end, which is why
+the pin scripts place every pin themselves (plan review, case T4).
 
 Power grid
 ~~~~~~~~~~
@@ -544,25 +592,27 @@ input.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Item (estimates)
+   * - Item
      - Lane
      - Top, own
-   * - Logic at synthesis
-     - 24,000
-     - 14,000
-   * - Hold buffers on SRAM inputs
+   * - At synthesis
+     - 30,248 (r01)
+     - 25,050 (r05)
+   * - As placed, before the clock tree
+     - 35,334 (r04)
+     - 35,261 (r05)
+   * - Hold buffers on SRAM inputs (estimate)
      - 3,400
      - 0
-   * - As placed
-     - 27,400
-     - 14,000
 
-``N_LANES`` is set in ``sge_pkg`` after the first synthesis and trial
-placement to the value that brings ``N_LANES`` lanes plus the top, as
-placed, nearest 206,000 cells. At these estimates 8 lanes give about 233,200,
-7 give 205,800 and 6 give 178,400, so 7 is the likely choice (with 28 macros
-in place of 32). The package holds 8 until the trial run, and the floorplan
-scripts take ``N_LANES`` from it.
+``N_LANES`` was chosen on the cells as placed (r03). A lane placed at about
+35,600 cells before its clock tree and SRAM hold buffers, and the top held
+29,000 cells at synthesis alone, so six lanes give about 242,600, seven
+278,200 and eight 313,800. Six, the smallest count allowed, is nearest
+206,000, with 24 macros in place of 32. With the latest placements the six
+lanes and the top hold about 247,300 cells before clock trees and hold
+buffers, and about 267,700 once the estimated hold buffers are added. The
+floorplan scripts take ``N_LANES`` from ``sge_pkg``.
 
 Timing
 ~~~~~~
@@ -591,7 +641,7 @@ left, before its own setup, clock-to-output and derate:
    * - ``seg_*``
      - 425 ps
      - 943 - 425 - 28 = 490 ps
-     - Skid buffer at the west end of the spine
+     - Skid buffer and the ``seg_tready`` flop, held at the west edge
    * - ``out_*``
      - 470 ps
      - 943 - 470 - 28 = 445 ps
@@ -620,15 +670,15 @@ The static drop limit of 3% per rail is split between the levels, because
 their drops add. The lane gets 0.8% and the top 2.2%. Both are computed at
 the workload's power with each SRAM macro at 3 mW.
 
-We expect about 20 mW a lane (12 of it in the four macros) and about 170 mW
-in all, which is about 1.6 W/mm2 over the 463 x 232 um top and 2.1 W/mm2 over
-a lane (estimates). VDD and VSS bumps each sit on a 50 um pitch, about 40 of
-each over the top, carrying about 6 mA each at 0.7 V. Each bump is taken as a
+We expect about 20 mW a lane (12 of it in the four macros) and about 130 mW
+in all, which is about 1.1 W/mm2 over the 477 x 242 um top and 1.4 W/mm2 over
+a lane (estimates). VDD and VSS bumps each sit on a 50 um pitch, about 45 of
+each over the top, carrying about 4 mA each at 0.7 V. Each bump is taken as a
 row of feed points along its pad's width on the M9 straps that the pad
 covers, never as a single point and never spread over all straps. One point
 per bump was estimated at 2.8% over the top and 3.7% over the lane rows in
-the top alone (plan review, case R9). The IR-sum script adds the lane's worst
-drop to the top's worst drop at the lane's pins.
+the top alone for eight lanes (plan review, case R9). The IR-sum script adds
+the lane's worst drop to the top's worst drop at the lane's pins.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -694,7 +744,7 @@ The self-checking top-level testbench is written from the Interface
 specification, independently of the RTL. A reference model built from the
 same specification gives the expected beats as case files that the testbench
 reads. The lane is tested where it stands, in every copy, and its power
-comes from the workload run. The twelve runs together stay under 40 seconds.
+comes from the workload run.
 
 .. list-table::
    :header-rows: 1
@@ -713,7 +763,7 @@ comes from the workload run. The twelve runs together stay under 40 seconds.
      - Input rate, printed as ``FIGURE in_beats_per_kcycle`` (at least 950)
    * - latency
      - Idle engine with the range queued, DELTA dense, RUN in run form and
-       RUN dense with two-row runs, on the westmost column
+       RUN dense with two-row runs, on lane 0 in the westmost column
      - Worst first-beat latency, printed as
        ``FIGURE first_beat_latency_cycles`` (at most 18)
    * - batches
@@ -733,12 +783,13 @@ comes from the workload run. The twelve runs together stay under 40 seconds.
      - One-beat segments every other cycle over a backlog
      - Drain at one beat a cycle, ``CLASHES``
    * - share
-     - Lanes 0, 6 and 7 busy, then other subsets
+     - Lanes 0, 4 and 5 busy
      - Each busy lane gets 1/k of the beats within 5% over 1,000 cycles
    * - random
      - Legal random traffic with random gaps and ``out_tready`` stalls, fixed
-       seeds
-     - Agreement with the model and order within each column
+       seeds, and a disable written while segments run ahead of the selection
+     - Agreement with the model, order within each column, and a stop at the
+       end of the batches already begun
    * - core_reset
      - Core resets in mid-traffic and before, during and after a counter
        read's handshake, a reset of the minimum length, a segment valid in
@@ -777,11 +828,13 @@ LVS. Our own scripts cover the rest:
      - A pattern shifted through each of the 16 top chains on the netlist
      - Every bit arrives after its chain's length
    * - Four-state reset simulation
-     - The netlist from an unknown start through each reset
+     - The RTL from an unknown start through each reset
      - No unknown on ``seg_tready``, ``sel_ready``, ``out_tvalid``,
-       ``apb_pready`` or ``apb_pslverr`` after reset
+       ``out_tkeep``, ``out_tlast``, ``out_tuser``, ``out_tdest``,
+       ``scan_out``, ``apb_pready`` or ``apb_pslverr`` after reset
    * - Utilization
-     - Base netlist's cell area over the lane's core less its macros
+     - Base netlist's cell area, scan flops counted, over the lane's core less
+       its macros
      - 51% for base, near 55% reported for coalesce
    * - SLVT share
      - SLVT cells over all cells as placed, each level
@@ -802,6 +855,24 @@ Every landing runs the lock, design and bench checks, the flow through global
 placement with the early sign-off of each level, and the equivalence of that
 netlist with the RTL. Mutants count from the first landing whose testbench
 passes and coverage from RTL freeze. Until the design is signed off, each miss
-stands in the pending list with its figure. None of these runs or scripts has
-been run yet, and every figure in this plan is an estimate or a derivation
-until the first synthesis and placement replace it.
+stands in the pending list with its figure.
+
+Status
+------
+
+The testbench runs on the RTL. The workload run prints
+``FIGURE out_beats_per_kcycle 1000``, the intake run
+``FIGURE in_beats_per_kcycle 1000`` and the latency run
+``FIGURE first_beat_latency_cycles 16``. Eleven of the twelve runs pass. The
+random run, which now disables the engine mid-stream, fails until it expects
+the header held at the segment port (plan review, case L3). The sign-off's
+mutant check catches 45 of 50 mutants at the top and 46 of 50 in the lane,
+within its bars, and the survivors are listed for better tests. The
+four-state reset simulation passes.
+
+Both levels are synthesized and placed at full size. The lane places at
+-0.5 ps WNS with ``scan_en`` free and +31.5 ps with it held at 0 (r04), and
+the top at +40.4 ps WNS with +11.0 ps hold (r05), with ideal clocks. The
+clock trees, routing, GDS, IR drop, flat timing and the whole sign-off have
+not been run yet, although their scripts exist, so every layout figure above
+comes from placement or is an estimate.
