@@ -202,6 +202,8 @@ module sge_header (
       end
       assert (!(to_file && second_word_due))
         else $error("sge_header: header in the cycle after a header with payload");
+      assert (!(rf_read_enable && rf_write_enable && rf_read_address == rf_write_address))
+        else $error("sge_header: register file read at the address being written");
     end
   end
 

@@ -133,6 +133,10 @@ module sge_ranges (
       assert (32'(queued) + 32'(read_enable) + 32'(landing) + 32'(entry_count) < RNG_QUEUE_DEPTH)
         else $error("sge_ranges: range pushed without a credit");
     end
+    if (rst_n && read_enable && in_valid) begin
+      assert (read_slot != write_slot)
+        else $error("sge_ranges: register file read at the address being written");
+    end
   end
 
 endmodule
