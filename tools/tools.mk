@@ -28,7 +28,8 @@ simulator_threads = --threads $(1) --build-threads $(1)
 SIMULATE_GATES = $(SIMULATE) -nospecify
 
 # Equivalence of a netlist with the RTL of its level,
-# $(call prove_level,TOP,SYNTH_DIR,NETLIST,WORK_DIR,LIBERTY,CONSTANTS)
+# $(call prove_level,TOP,SYNTH_DIR,NETLIST,WORK_DIR,LIBERTY,CONSTANTS,LAYOUT_OUTPUTS)
+# Outputs that only the layout drives (scan_out) are taken off both designs.
 # The checker refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the resolved work folder with the inputs one below.
 comma := ,
@@ -40,6 +41,7 @@ rm -rf $(4)
 mkdir -p $(4)/in
 cp -r $(2)/reference.v $(2)/reference.v.boxes $(2)/stages $(4)/in/
 cp $(3) $(4)/in/netlist.v
+$(if $(7),$(PYTHON) $(PROJECT_ROOT)/scripts/drop_outputs.py $(addprefix --port ,$(7)) $(4)/in/reference.v $(4)/in/netlist.v)
 printf '%s\n' \
 	"input_paths:" \
 	"  - ['in/reference.v', 'in/reference.v.boxes']" \
