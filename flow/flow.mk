@@ -1,4 +1,4 @@
-# Lane partition flow through placement
+# Lane partition flow
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(PROJECT_ROOT)/tools/tools.mk
@@ -76,7 +76,9 @@ LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOOL_THREADS) \
 	DONT_USE_CELLS='$(LANE_DONT_USE)'
 
-LANE_HOOKS := $(filter-out $(PROJECT_ROOT)/flow/scripts/top_%,$(wildcard $(PROJECT_ROOT)/flow/scripts/*.tcl)) \
+LANE_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+LANE_HOOKS := $(addprefix $(LANE_SCRIPTS)/,pre_floorplan.tcl post_floorplan.tcl scan_swap.tcl \
+	macros.tcl taps.tcl pdn.tcl post_pdn.tcl pins.tcl checks.tcl) \
 	$(PROJECT_ROOT)/flow/sge_lane/config.mk
 
 $(LANE_RESULTS)/1_2_yosys.v: $(LANE_NETLIST) $(LANE_SDC)
@@ -85,8 +87,30 @@ $(LANE_RESULTS)/1_2_yosys.v: $(LANE_NETLIST) $(LANE_SDC)
 $(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_DIR)/floorplan.mk $(LANE_HOOKS)
 	$(LANE_FLOW) do-1_synth do-floorplan
 
-$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_SCRIPTS)/scan_stitch.tcl \
+		$(LANE_SCRIPTS)/post_place.tcl
 	$(LANE_FLOW) do-place
+
+# Clock tree, with timing repair against the built tree
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_SCRIPTS)/pre_cts.tcl $(LANE_SCRIPTS)/post_cts.tcl \
+		$(LANE_SDC)
+	$(LANE_FLOW) do-cts
+
+# Global and detailed routing, then fill cells
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb
+	$(LANE_FLOW) do-route
+
+# Extraction, final timing at both corners, DEF and netlist
+$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef &: \
+		$(LANE_RESULTS)/5_route.odb $(LANE_SCRIPTS)/final_timing.tcl
+	$(LANE_FLOW) do-finish
+
+# Layout, with the pin shapes also on the drawn metal layers
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.def $(LANE_SCRIPTS)/gds_pins.py
+	$(LANE_FLOW) do-gds
+	klayout -b -rd gds=$@ -rd top=sge_lane -r $(LANE_SCRIPTS)/gds_pins.py > $(LANE_DIR)/gds_pins.log 2>&1 \
+		|| { tail -n 20 $(LANE_DIR)/gds_pins.log; exit 1; }
+	tail -n 1 $(LANE_DIR)/gds_pins.log
 
 # Reports of the placed lane
 # The DEF is for the open tools, which can't read the router's database, and
@@ -95,22 +119,57 @@ $(LANE_RESULTS)/3_place.def $(LANE_RESULTS)/3_place.v $(LANE_REPORTS)/place_timi
 	$(LANE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
 
 # Placed netlist against the RTL, with the scan path shut
-$(LANE_DIR)/prove/proved: $(LANE_RESULTS)/3_place.v
+$(LANE_DIR)/prove/proved: $(LANE_RESULTS)/3_place.v $(PROJECT_ROOT)/scripts/drop_outputs.py
 	$(call prove_level,sge_lane,$(LANE_DIR)/synth,$<,$(LANE_DIR)/prove,\
-		$(foreach vt,$(VT_FLAVOURS),$(call ss_liberty,$(vt))) $(MACRO_LIBERTY),scan_en: 0)
+		$(foreach vt,$(VT_FLAVOURS),$(call ss_liberty,$(vt))) $(MACRO_LIBERTY),scan_en: 0,scan_out)
 
 $(LANE_DIR)/sge_lane_place.png: $(LANE_RESULTS)/3_place.def $(PROJECT_ROOT)/flow/scripts/image.tcl
 	QT_QPA_PLATFORM=offscreen LANE_DEF=$< LANE_IMAGE=$@ \
 		PLATFORM_DIR=$(PLATFORM_DIR) \
 		openroad -no_init -exit $(PROJECT_ROOT)/flow/scripts/image.tcl > $(LANE_DIR)/image.log 2>&1
 
-.PHONY: lane-synth lane-floorplan lane-place lane-prove lane-image lane-clean
+# Scan shift simulation of the lane netlist
+# The placement writes the chain lengths. The kit ships its cell models for
+# RVT only, so each flavour gets a copy under its own names, made at run time
+# in the build folder.
+SCAN_DIR := $(LANE_DIR)/scan
+SCAN_NETLIST ?= $(LANE_RESULTS)/6_final.v
+SCAN_CHAINS ?= $(LANE_REPORTS)/3_scan_chains.rpt
+KIT_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+
+$(SCAN_DIR)/cells.f: $(KIT_CELL_MODELS)
+	rm -rf $(SCAN_DIR)/cells
+	mkdir -p $(SCAN_DIR)/cells
+	for model in $(KIT_CELL_MODELS); do \
+		for flavour in R L SL; do \
+			sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$flavour'/g' $$model > $(SCAN_DIR)/cells/$${flavour}_$$(basename $$model); \
+		done; \
+	done
+	ls $(SCAN_DIR)/cells/*.v > $@
+
+SCAN_BENCH := $(addprefix $(PROJECT_ROOT)/scripts/,scan_shift_macros.sv scan_shift_tb.sv)
+
+$(SCAN_DIR)/passed: $(SCAN_NETLIST) $(LANE_RESULTS)/3_place.odb $(SCAN_DIR)/cells.f $(SCAN_BENCH)
+	rm -f $@
+	cd $(SCAN_DIR) && $(SIMULATE_GATES) $(call simulator_threads,$(TOOL_THREADS)) \
+		-f cells.f $(SCAN_NETLIST) $(SCAN_BENCH) --top scan_shift_tb \
+		$$(awk '/^chain/ {printf "+chain%s=%s ", $$2, $$4}' $(SCAN_CHAINS)) > shift.log 2>&1 \
+		|| { tail -n 20 shift.log; exit 1; }
+	grep -q "SCAN SHIFT PASS" $(SCAN_DIR)/shift.log || { tail -n 20 $(SCAN_DIR)/shift.log; exit 1; }
+	grep "^chain" $(SCAN_DIR)/shift.log
+	touch $@
+
+.PHONY: lane-synth lane-floorplan lane-place lane-prove lane-image lane-cts lane-route lane-final lane-scan lane-clean
 lane-synth: $(LANE_NETLIST)
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.def $(LANE_RESULTS)/3_place.v \
 	$(LANE_REPORTS)/place_timing.rpt
 lane-prove: $(LANE_DIR)/prove/proved
 lane-image: $(LANE_DIR)/sge_lane_place.png
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+lane-route: $(LANE_RESULTS)/5_route.odb
+lane-final: $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds
+lane-scan: $(SCAN_DIR)/passed
 
 lane-clean:
 	rm -rf $(LANE_DIR)

@@ -52,7 +52,26 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/post_pdn.tcl
 export MAX_ROUTING_LAYER = M6
 
 # Placement
+# The chains are stitched after the first global placement, so that their
+# order follows where the flops landed.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
+
+# Clock tree
+# Timing is repaired in POST_CTS_TCL, after the constraints are read again
+# against the built tree. The skew bound keeps every port register within
+# 30 ps of the mean arrival.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LANE_SDC_FILE = $(LANE_SDC)
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30
+# Hold is repaired at both corners with 10 ps in hand, which covers the 6 ps
+# kept on port paths and the few ps that flat timing reads worse.
+export HOLD_SLACK_MARGIN = 10
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl
 
 # Layout merge
 # The register files ship without GDS.
