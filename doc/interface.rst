@@ -330,6 +330,19 @@ engine cannot deadlock. When it is broken, the engine may stall: ranges wait
 for a lane whose range queue is full while that lane holds no segment, and
 ``STATUS.STALL`` is set. No data is lost, and a core reset clears the stall.
 
+Throughput
+----------
+
+The segment port takes one beat per cycle, and the output port sends one
+beat per cycle while the host takes them. A lane reads one payload beat per
+cycle from its payload queue, also while the writer fills the other bank in
+alternate cycles. Its header queue serves one header every two cycles, so a
+run of one-beat segments drains at one segment (one payload beat) every two
+cycles, which is the rate at which such segments arrive (a header beat and a
+payload beat each). A backlog of one-beat segments therefore drains at no
+less than 450 segments per 1,000 cycles, and never falls behind their
+arrival.
+
 Contention
 ----------
 
