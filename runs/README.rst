@@ -15,4 +15,5 @@ r02    top     placement      -450.6     -100,914   +6.5      n/a      not run  
 r03    lane    placement      -17.6      -77.0      -18.0     0.10     not run   35,796 5,276.2    ``1e3fa9a``, 6 lanes
 r04    lane    placement      -0.5       -3.2       -17.9     0.10     not run   35,334 5,258      ``a1d4dd0``
 r05    top     placement      +40.4      0          +11.0     0.10     not run   35,261 4,578.3    ``b97c5f5``
+r06    lane    sign-off       +25.8      0          +8.9      0        0         39,332 5,632.2    ``a1d4dd0`` RTL
 ====== ======= ============== ========== ========== ========= ======== ========= ====== ========== ========================
