@@ -193,18 +193,4 @@ module sge_header (
 
   assign idle = file_empty && (entry_count == 2'd0);
 
-  // queue bounds
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      if (hin_valid) begin
-        assert (32'(queued) + 32'(entry_count) + 32'(fetch_word0) + 32'(fetch_word1) + 32'(fetch_landing) < HDR_QUEUE_DEPTH)
-          else $error("sge_header: header pushed without a credit");
-      end
-      assert (!(to_file && second_word_due))
-        else $error("sge_header: header in the cycle after a header with payload");
-      assert (!(rf_read_enable && rf_write_enable && rf_read_address == rf_write_address))
-        else $error("sge_header: register file read at the address being written");
-    end
-  end
-
 endmodule

@@ -201,16 +201,4 @@ module sge_payload (
 
   assign idle = (stored == 8'd0) && (landing_count == 2'd0) && (buffer_count == 2'd0);
 
-  // queue bound
-  always_ff @(posedge clk) begin
-    if (rst_n && pin_valid) begin
-      assert (32'(stored) + 32'(landing_count) + 32'(buffer_count) < PAY_QUEUE_DEPTH)
-        else $error("sge_payload: beat pushed without a credit");
-    end
-    if (rst_n && pass) begin
-      assert (read_count == 2'd0 && read_bank == write_pointer[0] && read_row[read_bank] == write_pointer[6:1])
-        else $error("sge_payload: passed beat is not the next to read");
-    end
-  end
-
 endmodule

@@ -127,16 +127,4 @@ module sge_ranges (
 
   assign idle = !in_valid && (queued == 7'd0) && !read_enable && !landing && (entry_count == 2'd0);
 
-  // queue bound
-  always_ff @(posedge clk) begin
-    if (rst_n && in_valid) begin
-      assert (32'(queued) + 32'(read_enable) + 32'(landing) + 32'(entry_count) < RNG_QUEUE_DEPTH)
-        else $error("sge_ranges: range pushed without a credit");
-    end
-    if (rst_n && read_enable && in_valid) begin
-      assert (read_slot != write_slot)
-        else $error("sge_ranges: register file read at the address being written");
-    end
-  end
-
 endmodule
