@@ -308,6 +308,15 @@ def case_batches():
     segments += stripe_batch(rng, columns, contiguous(0, [100]), style)
     words += [Word(10, 10), Word(top - 20, 5, last=True)]
 
+    # A last run that goes past the limit, and after an ordinary range in it, words that start
+    # past the limit. Each of those is an overrun with an empty range, so no row of the run may
+    # be selected twice.
+    for column in columns:
+        past = run_segment(rng, column, top - 200, [150, 80], style)
+        past.last = True
+        segments.append(past)
+    words += [Word(top - 180, 20), Word(100, 30), Word(40, 4), Word(3, 4), Word(0, 2, last=True)]
+
     # more batches after
     for _ in range(2):
         spans = contiguous(0, [150, 150])
@@ -395,7 +404,18 @@ def case_errors():
         drops = drops[2:]
         segments += batch
         words += words_for(pick_ranges(rng, 0, 200, (4, 30), (1, 8)))
-    return [Phase(Control(mask, 1), segments, words)]
+    phases = [Phase(Control(mask, 1), segments, words)]
+
+    # Bad encodings queued behind a long segment on one lane, so that their headers are read
+    # back from the header queue rather than passed straight through
+    long = delta_segment(rng, 0, 0, 512, style)
+    shorts = [delta_segment(rng, 0, 512 + 8 * k, 8, style) for k in range(12)]
+    for k in range(5, 12, 2):
+        shorts[k] = fault(rng, shorts[k], "encoding")
+    shorts[-1].last = True
+    words = words_for(pick_ranges(rng, 0, 608, (4, 30), (1, 8)))
+    phases.append(Phase(Control(0x01, 0), [long] + shorts, words))
+    return phases
 
 
 def case_mask():
@@ -428,45 +448,34 @@ def case_mask():
         words += words_for(pick_ranges(rng, 0, 600, (1, 6), (1, 6)))
     phases.append(Phase(Control(mask, 0), segments, words, sel_ahead=ahead,
                         change=Control(ALL_LANES, 0)))
+
+    # RUNFORM alone changes between two batches of RUN segments
+    style = Style(delta_share=0.2, runs=(6, 20), run_length=(1, 10))
+    segments = stripe_batch(rng, list(range(LANES)), contiguous(0, [200, 200]), style)
+    words = words_for(pick_ranges(rng, 0, 400, (3, 30), (1, 10)))
+    ahead = len(words)
+    for _ in range(2):
+        spans = contiguous(0, [200, 200])
+        segments += stripe_batch(rng, list(range(LANES)), spans, style)
+        words += words_for(pick_ranges(rng, 0, 400, (3, 30), (1, 10)))
+    phases.append(Phase(Control(ALL_LANES, 0), segments, words, sel_ahead=ahead,
+                        change=Control(ALL_LANES, 1)))
     return phases
 
 
 def case_bank():
+    # One column at a time, so the output port can take every beat that the lane's reader
+    # gives. Each one-beat segment of 8 rows leaves as one output beat under the single range.
     rng = random.Random(107)
     style = Style()
-    columns = [0, 1]
-    mask = 0x03
-    segments = []
-    words = []
-    long_rows = 8 * 128
-    for stripe in range(4):
-        start = stripe * 1520
-        per_column = {}
-        for column in columns:
-            head = run_segment(rng, column, start, [128] * 8, style)
-            singles = [delta_segment(rng, column, start + long_rows + 8 * k, 8, style)
-                       for k in range(62)]
-            per_column[column] = [head] + singles
-        if stripe == 3:
-            for column in columns:
-                per_column[column][-1].last = True
-
-        # Blocks per column on even stripes, one-beat segments alternating on odd ones
-        if stripe % 2 == 0:
-            for column in columns:
-                segments += per_column[column]
-        else:
-            segments += [per_column[c][0] for c in columns]
-            for k in range(1, 63):
-                segments += [per_column[c][k] for c in columns]
-
-    ranges = []
-    for stripe in range(4):
-        start = stripe * 1520
-        ranges.append((start, start + long_rows))
-        ranges += pick_ranges(rng, start + long_rows, start + 1520, (1, 2), (40, 90))
-    words = words_for(ranges)
-    return [Phase(Control(mask, 0), segments, words)]
+    count = 160
+    phases = []
+    for column in range(LANES):
+        segments = [delta_segment(rng, column, 8 * k, 8, style) for k in range(count)]
+        segments[-1].last = True
+        words = words_for([(0, 8 * count)])
+        phases.append(Phase(Control(1 << column, 0), segments, words, sel_ahead=len(words)))
+    return phases
 
 
 def case_share():
@@ -545,6 +554,23 @@ def case_core_reset():
         segments += stripe_batch(rng, columns, spans, style)
         words += words_for(pick_ranges(rng, 0, 500, (5, 60), (1, 30)))
     phases.append(Phase(Control(ALL_LANES, 0), segments, words))
+
+    # Played with the output held back until the reset, on lane 0 alone. Each 40-row DELTA
+    # segment leaves as beats of 12, 16 and 4 values, the last closed a cycle after the
+    # segment's last entry, while the next segment's first entry comes in. One to three leading
+    # one-beat segments shift which beat the held output stops, so that in one phase the lane
+    # stops with a first beat just opened.
+    plain = Style()
+    for leading in range(1, 4):
+        segments = [delta_segment(rng, 0, 8 * k, 8, plain) for k in range(leading)]
+        ranges = [(0, 8 * leading)]
+        for k in range(12):
+            start = 8 * leading + 40 * k
+            segments.append(delta_segment(rng, 0, start, 40, plain))
+            ranges += [(start + 4, start + 28), (start + 32, start + 40)]
+        segments[-1].last = True
+        phases.append(Phase(Control(0x01, 0), segments, words_for(ranges), check=PREFIX,
+                            reset=CORE_RESET, reset_at=beat_count(segments)))
     return phases
 
 

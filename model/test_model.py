@@ -123,6 +123,18 @@ def test_overrun_is_cut_and_counted():
     assert result.counters.sel_errors == 1
 
 
+def test_words_past_the_limit_select_nothing():
+    # runs [L-200, L-51] = 7 and [L-50, L+29] = 8, with L = 2^32 - 1
+    segment = runs(0, ROW_LIMIT - 200, 2, [beat(7, 1), beat(150, 80)])
+    words = [Word(ROW_LIMIT - 180, 20), Word(100, 30), Word(40, 4), Word(3, 4),
+             Word(0, 2, last=True)]
+    result = run_model([segment], words, Control(0x01, runform=1))
+    assert output_of(result, 0) == [(0, [Record(7, 20), Record(7, 10), Record(8, 20)])]
+    assert result.counters.sel_errors == 3
+    assert result.counters.errors[0] == 1
+    assert result.counters.intersections[0] == 3
+
+
 def test_segments_without_last_keep_the_range():
     first = delta(0, 0, 8, [beat(1, 1, 1, 1, 1, 1, 1, 1)], last=False)
     second = delta(0, 8, 8, [beat(1, 1, 1, 1, 1, 1, 1, 1)], base=8)
