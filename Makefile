@@ -19,6 +19,7 @@ help:
 	@echo "make reset-xcheck  four-state check that no control output is unknown after reset"
 	@echo "make check-targets utilization, SLVT share, channels, IR sum, cells as placed"
 	@echo "make flat-timing  timing across the hierarchy at SS and FF (routed levels)"
+	@echo "make signoff      both levels to GDS, the sign-off command and the own checks"
 	@echo "make ci           what CI runs"
 
 # Python test tools
@@ -74,6 +75,18 @@ runs/img/sge_top_place.png: $(TOP_DIR)/sge_top_place.png
 
 readme-picture: runs/img/sge_lane_place.png runs/img/sge_top_place.png
 
+# Sign-off of both levels from a clean checkout: each level to GDS, the sign-off
+# command at the lane and then at the top (which needs the lane's run), then the
+# project's own checks. Any failure stops the target with its reason.
+signoff-lane: tools-present lane-final lane-scan lane-views
+	$(SIGNOFF) run signoff/sge_lane.toml
+
+signoff-top: signoff-lane top-final
+	$(SIGNOFF) run signoff/sge_top.toml
+
+signoff: signoff-top reset-xcheck flat-timing
+	$(MAKE) --no-print-directory check-targets TARGETS_STAGE=6_final
+
 ci: tools-present test reset-xcheck bench lane-place lane-prove early-lane top-synth early-top check-floorplan
 
-.PHONY: help cases test bench readme-picture lane-gp early-lane early-top check-floorplan ci
+.PHONY: help cases test bench readme-picture signoff signoff-lane signoff-top lane-gp early-lane early-top check-floorplan ci
