@@ -93,20 +93,34 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# Test ports, 40% of their clock
-# Chain 15 holds the top's pclk flops and chains 0 to 14 the clk flops, so each chain's ports are timed
-# against its own clock. scan_en is timed against clk where the flow leaves it free.
-set core_test_inputs [get_ports {scan_en test_mode}]
-set core_test_outputs {}
-for {set chain 0} {$chain < 15} {incr chain} {
-  lappend core_test_inputs {*}[get_ports "scan_in\[$chain\]"]
-  lappend core_test_outputs {*}[get_ports "scan_out\[$chain\]"]
+# Test ports
+# The chains shift only in shift mode, whose constraints hold their budgets. Where the flow leaves
+# scan_en free, the chain ends are timed here too, so that they get hold repair: chain 15 holds the
+# pclk flops and chains 0 to 14 the clk flops, and scan_en is timed against clk.
+if {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)} {
+  set core_test_inputs [get_ports {scan_en test_mode}]
+  set core_test_outputs {}
+  for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_test_inputs {*}[get_ports "scan_in\[$chain\]"]
+    lappend core_test_outputs {*}[get_ports "scan_out\[$chain\]"]
+  }
+  set_input_delay {*}$core -max 377 $core_test_inputs
+  set_input_delay {*}$core -min 0 $core_test_inputs
+  set_output_delay {*}$core -max 377 $core_test_outputs
+  set_output_delay {*}$core -min 0 $core_test_outputs
+  set_input_delay {*}$apb -max 4000 [get_ports {scan_in[15]}]
+  set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
+  set_output_delay {*}$apb -max 4000 [get_ports {scan_out[15]}]
+  set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
+  # Flow only: scan_en is constant in both sign-off modes, so its paths into the pclk flops' scan
+  # enables are no crossing and need no bound.
+  set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+} else {
+  # In functional mode scan_en holds every scan input off its flop, and scan_out follows the last
+  # flop of its chain with nothing outside reading it. Both keep a bound of one core period, like
+  # the resets, and no hold requirement.
+  set_max_delay 943 -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
+  set_max_delay 943 -ignore_clock_latency -to [get_ports scan_out*]
+  set_false_path -hold -to [get_ports scan_out*]
 }
-set_input_delay {*}$core -max 377 $core_test_inputs
-set_input_delay {*}$core -min 0 $core_test_inputs
-set_output_delay {*}$core -max 377 $core_test_outputs
-set_output_delay {*}$core -min 0 $core_test_outputs
-set_input_delay {*}$apb -max 4000 [get_ports {scan_in[15]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$apb -max 4000 [get_ports {scan_out[15]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]

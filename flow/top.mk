@@ -75,8 +75,11 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOOL_THREADS) \
 	DONT_USE_CELLS='$(LANE_DONT_USE)'
 
-TOP_HOOKS := $(wildcard $(PROJECT_ROOT)/flow/sge_top/*.tcl) $(PROJECT_ROOT)/flow/sge_top/config.mk \
-	$(PROJECT_ROOT)/flow/scripts/checks.tcl
+# Each stage depends on its own hooks, so that a change restarts the flow
+# from the stage that it touches.
+TOP_SCRIPTS := $(PROJECT_ROOT)/flow/sge_top
+TOP_HOOKS := $(addprefix $(TOP_SCRIPTS)/,pins.tcl lanes.tcl post_floorplan.tcl scan_swap.tcl pdn.tcl \
+	post_pdn.tcl config.mk) $(PROJECT_ROOT)/flow/scripts/checks.tcl
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
 	$(TOP_FLOW) do-yosys
@@ -84,8 +87,30 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_DIR)/floorplan.mk $(LANE_VIEW_FILES) $(TOP_HOOKS)
 	$(TOP_FLOW) do-1_synth do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_SCRIPTS)/scan_stitch.tcl
 	$(TOP_FLOW) do-place
+
+# Clock trees for clk and pclk, with timing repair against the built trees
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_SCRIPTS)/pre_cts.tcl $(TOP_SCRIPTS)/post_cts.tcl $(TOP_SDC)
+	$(TOP_FLOW) do-cts
+
+# Global and detailed routing, then fill cells
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW) do-route
+
+# Extraction, final timing at both corners, DEF and netlist
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef &: \
+		$(TOP_RESULTS)/5_route.odb $(TOP_SCRIPTS)/pre_final.tcl $(PROJECT_ROOT)/flow/scripts/final_timing.tcl
+	$(TOP_FLOW) do-finish
+
+# Layout, merged with the lanes' own, with the top's pin shapes also on the
+# drawn metal layers
+TOP_LANE_GDS ?= $(LANE_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_LANE_GDS) $(PROJECT_ROOT)/flow/scripts/gds_pins.py
+	$(TOP_FLOW) do-gds LANE_GDS=$(TOP_LANE_GDS)
+	klayout -b -rd gds=$@ -rd top=sge_top -r $(PROJECT_ROOT)/flow/scripts/gds_pins.py > $(TOP_DIR)/gds_pins.log 2>&1 \
+		|| { tail -n 20 $(TOP_DIR)/gds_pins.log; exit 1; }
+	tail -n 1 $(TOP_DIR)/gds_pins.log
 
 # Timing, utilization, a DEF and a picture of the placed top
 $(TOP_RESULTS)/3_place.def $(TOP_REPORTS)/place_timing.rpt &: $(TOP_RESULTS)/3_place.odb \
@@ -97,12 +122,15 @@ $(TOP_DIR)/sge_top_place.png: $(TOP_RESULTS)/3_place.def $(PROJECT_ROOT)/flow/sg
 		PLATFORM_DIR=$(PLATFORM_DIR) \
 		openroad -no_init -exit $(PROJECT_ROOT)/flow/sge_top/image.tcl > $(TOP_DIR)/image.log 2>&1
 
-.PHONY: lane-views top-synth top-floorplan top-place top-image top-clean
+.PHONY: lane-views top-synth top-floorplan top-place top-image top-cts top-route top-final top-clean
 lane-views: $(LANE_VIEW_FILES)
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.def $(TOP_REPORTS)/place_timing.rpt
 top-image: $(TOP_DIR)/sge_top_place.png
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
 
 top-clean:
 	rm -rf $(TOP_DIR)

@@ -49,8 +49,34 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-# The spine and channels hold the top's own logic beside the lanes.
+# The spine and channels hold the top's own logic beside the lanes. The
+# chains are stitched after the first global placement, so that their order
+# follows where the flops landed.
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
+export LANE_SCAN_CHAINS ?= $(TOP_ROOT)/build/sge_lane/reports/asap7/sge_lane/base/3_scan_chains.rpt
+
+# Clock tree
+# The builder balances the lanes' clock pins by the insertion delay that
+# their views carry. Timing is repaired in POST_CTS_TCL, after the
+# constraints are read again against the built tree, and the skew bound keeps
+# the port registers within 30 ps of the mean arrival.
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE = $(TOP_SDC)
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30
+export HOLD_SLACK_MARGIN = 10
+# Setup repair at global route would otherwise take out the hold buffers that
+# the tree step put in, and hold repair then put in several times as many.
+export SKIP_BUFFER_REMOVAL = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/pre_final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl
 
 # Layout merge
+# The lanes come in as their own layout. Their register files ship without GDS.
+LANE_GDS ?= $(TOP_ROOT)/build/sge_lane/results/asap7/sge_lane/base/6_final.gds
+export ADDITIONAL_GDS = $(LANE_GDS)
 export GDS_ALLOW_EMPTY = fake.*

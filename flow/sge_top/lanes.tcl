@@ -115,8 +115,8 @@ place_in_region segment_skid \
 # Each column's copy of the segment beat stands in the spine under the middle of its lanes'
 # segment pins. The lanes' valid flags stay free, because their steering logic sits at the
 # west end and the flag leaves more of the cycle for the wire after its flop than before.
-set spine_register_width 24.0
-set spine_register_height 16.0
+set spine_register_width 40.0
+set spine_register_height 24.0
 for {set column 0} {$column < $columns} {incr column} {
   set seg_west Inf
   set seg_east -Inf
