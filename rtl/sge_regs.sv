@@ -94,12 +94,17 @@ module sge_regs
   // phase, so a master that began its setup while this side was still in reset is not lost.
   assign start = apb_psel && !in_transfer;
 
+  // The ready flop resets synchronously, so from an arbitrary start it could read high for the
+  // first pclk edges of an APB reset; the synchronized reset also masks it at the port.
+  logic pready_raw;
+  assign apb_pready = pready_raw && apb_rst_n;
+
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       in_transfer <= 1'b0;
       read_active <= 1'b0;
       request <= 1'b0;
-      apb_pready <= 1'b0;
+      pready_raw <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
       read_word <= '0;
@@ -107,17 +112,17 @@ module sge_regs
       control_runform <= 1'b0;
       control_mask <= '1;
     end else begin
-      apb_pready <= 1'b0;
+      pready_raw <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
-      if (apb_pready) begin
+      if (pready_raw) begin
         in_transfer <= 1'b0;
       end
 
       if (start) begin
         in_transfer <= 1'b1;
         if (access_error || local_address || core_in_reset) begin
-          apb_pready <= 1'b1;
+          pready_raw <= 1'b1;
           apb_pslverr <= access_error || (core_address && core_in_reset);
           if (!apb_pwrite && local_address) begin
             apb_prdata <= local_value;
@@ -144,12 +149,12 @@ module sge_regs
         if (core_in_reset) begin
           read_active <= 1'b0;
           request <= 1'b0;
-          apb_pready <= 1'b1;
+          pready_raw <= 1'b1;
           apb_pslverr <= 1'b1;
         end else if (request && acknowledge_seen) begin
           read_active <= 1'b0;
           request <= 1'b0;
-          apb_pready <= 1'b1;
+          pready_raw <= 1'b1;
           apb_prdata <= read_hold;
         end else if (!request && !acknowledge_seen) begin
           request <= 1'b1;
