@@ -55,9 +55,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # An asynchronous assertion has no hold requirement.
 set_false_path -hold -from [get_ports {rst_n presetn}]
-# With test_mode at 0 the lanes' reset pins take only the reset pipeline, but synthesis merges the
-# test bypass into gates that case analysis does not cut, so the bypass from rst_n is false here.
-set_false_path -from [get_ports rst_n] -to [get_pins g_lane*/rst_n]
 
 # Port budgets
 source /opt/signoff/sdc.tcl

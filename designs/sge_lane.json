@@ -32,6 +32,7 @@
   "bench": {
     "top": "sge_tb",
     "files": [
+      "rtl/sge_reset_bypass.sv",
       "rtl/sge_reset_sync.sv",
       "rtl/sge_seg_in.sv",
       "rtl/sge_sel_decode.sv",

@@ -16,6 +16,7 @@
     "rtl/sge_trim.sv",
     "rtl/sge_lane_status.sv",
     "rtl/sge_lane.sv",
+    "rtl/sge_reset_bypass.sv",
     "rtl/sge_reset_sync.sv",
     "rtl/sge_seg_in.sv",
     "rtl/sge_sel_decode.sv",

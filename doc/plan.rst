@@ -190,9 +190,11 @@ Top
      - APB4 slave in the ``pclk`` domain, pending control changes, counter
        reads
    * - Clock and reset
-     - ``sge_reset_sync``
+     - ``sge_reset_sync``, ``sge_reset_bypass``
      - Reset synchronizers for both domains and the reset pipeline to the
-       lanes
+       lanes; the test-mode bypass of each synchronized reset, built from
+       instantiated gates so that the raw reset reaches no synchronized net
+       in functional mode
 
 Every transfer across the lane boundary is registered on both sides.
 Segment beats and ranges flow on credits, and lane output uses valid and

@@ -18,7 +18,8 @@ module sge_reset_sync
 );
 
   // Each chain is cleared at once by its reset and released two edges later. Test mode
-  // bypasses the chains so that the reset pins control every flop directly.
+  // bypasses the chains so that the reset pins control every flop directly, through gates
+  // that keep the raw reset off the synchronized nets in functional mode.
   logic [1:0] core_chain;
   logic [1:0] apb_chain;
   logic [1:0] core_in_pclk_chain;
@@ -61,10 +62,33 @@ module sge_reset_sync
   end
 
   // test mode bypass
-  assign core_early_rst_n = test_mode ? rst_n : core_chain[1];
-  assign apb_rst_n = test_mode ? presetn : apb_chain[1];
-  assign core_rst_in_pclk_n = test_mode ? rst_n : core_in_pclk_chain[1];
-  assign apb_rst_in_clk_n = test_mode ? presetn : apb_in_clk_chain[1];
+  sge_reset_bypass u_core_early_bypass (
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .func_rst_n (core_chain[1]),
+    .rst_n      (core_early_rst_n)
+  );
+
+  sge_reset_bypass u_apb_bypass (
+    .test_mode  (test_mode),
+    .test_rst_n (presetn),
+    .func_rst_n (apb_chain[1]),
+    .rst_n      (apb_rst_n)
+  );
+
+  sge_reset_bypass u_core_in_pclk_bypass (
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .func_rst_n (core_in_pclk_chain[1]),
+    .rst_n      (core_rst_in_pclk_n)
+  );
+
+  sge_reset_bypass u_apb_in_clk_bypass (
+    .test_mode  (test_mode),
+    .test_rst_n (presetn),
+    .func_rst_n (apb_in_clk_chain[1]),
+    .rst_n      (apb_rst_in_clk_n)
+  );
 
   // The top's own logic takes a pipeline as deep as each lane's, so that both leave reset
   // in the same cycle and no beat or range is sent to a lane that is still in reset. The
@@ -80,9 +104,20 @@ module sge_reset_sync
     always_ff @(posedge clk) begin
       lane_pipeline[lane] <= {lane_pipeline[lane][PIPELINE_STAGES-2:0], core_chain[1]};
     end
-    assign lane_rst_n[lane] = test_mode ? rst_n : lane_pipeline[lane][PIPELINE_STAGES-1];
+
+    sge_reset_bypass u_bypass (
+      .test_mode  (test_mode),
+      .test_rst_n (rst_n),
+      .func_rst_n (lane_pipeline[lane][PIPELINE_STAGES-1]),
+      .rst_n      (lane_rst_n[lane])
+    );
   end
 
-  assign core_rst_n = test_mode ? rst_n : core_pipeline[PIPELINE_STAGES-1];
+  sge_reset_bypass u_core_bypass (
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .func_rst_n (core_pipeline[PIPELINE_STAGES-1]),
+    .rst_n      (core_rst_n)
+  );
 
 endmodule
