@@ -106,7 +106,6 @@ module sge_gather
     // oldest points at the entry that leaves first, and at a valid entry whenever the hop
     // holds one. select[e] names the source that entry e takes in this cycle, planned in the
     // previous one, and is zero for an entry that holds.
-    logic [BEAT_BITS-1:0] entry_beat [2];
     logic [1:0]           entry_valid;
     logic [1:0]           entry_valid_next;
     logic                 oldest;
@@ -192,21 +191,23 @@ module sge_gather
       end
     end
 
+    // Each group's bits of each entry are a register of their own, written by one process.
     for (genvar group = 0; group < GROUPS; group++) begin : g_group
       localparam int LOW = group * GROUP_BITS;
       localparam int WIDTH = (LOW + GROUP_BITS > BEAT_BITS) ? BEAT_BITS - LOW : GROUP_BITS;
 
+      logic [WIDTH-1:0] beat [2];
+
       for (genvar entry = 0; entry < 2; entry++) begin : g_entry
         always_ff @(posedge clk) begin
-          entry_beat[entry][LOW +: WIDTH] <= ({WIDTH{select_copy[entry][group][UPSTREAM]}} & upstream_beat[LOW +: WIDTH])
-                                             | ({WIDTH{select_copy[entry][group][NORTH]}} & north_beat[LOW +: WIDTH])
-                                             | ({WIDTH{select_copy[entry][group][SOUTH]}} & south_beat[LOW +: WIDTH])
-                                             | ({WIDTH{hold_copy[entry][group]}} & entry_beat[entry][LOW +: WIDTH]);
+          beat[entry] <= ({WIDTH{select_copy[entry][group][UPSTREAM]}} & upstream_beat[LOW +: WIDTH])
+                         | ({WIDTH{select_copy[entry][group][NORTH]}} & north_beat[LOW +: WIDTH])
+                         | ({WIDTH{select_copy[entry][group][SOUTH]}} & south_beat[LOW +: WIDTH])
+                         | ({WIDTH{hold_copy[entry][group]}} & beat[entry]);
         end
       end
 
-      assign hop_beat[column][LOW +: WIDTH] = oldest_copy[group] ? entry_beat[1][LOW +: WIDTH]
-                                                                 : entry_beat[0][LOW +: WIDTH];
+      assign hop_beat[column][LOW +: WIDTH] = oldest_copy[group] ? beat[1] : beat[0];
     end
 
     // Arbitration for the next cycle
