@@ -30,17 +30,17 @@ foreach box [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOX
 read_rtl {*}$rtl_options {*}$::env(SYNTH_FILES)
 link_design $top
 
-# Clock gates
-# Instantiated gates stay anyway, and dont_touch also keeps one whose enable is tied on.
-set gates {}
+# Instantiated cells
+# The clock gates and the reset bypass gates stay as written: dont_touch also keeps a
+# clock gate whose enable is tied on, and keeps the bypass from being merged into other logic.
+set instantiated {}
 foreach cell [get_cells -hierarchical *] {
-  set master [get_property $cell liberty_cell]
-  if {$master ne "" && [string match ICG* [get_name $master]]} {
-    lappend gates $cell
+  if {[get_property $cell liberty_cell] ne ""} {
+    lappend instantiated $cell
   }
 }
-if {[llength $gates]} {
-  set_dont_touch $gates
+if {[llength $instantiated]} {
+  set_dont_touch $instantiated
 }
 
 # Constraints
