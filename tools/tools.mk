@@ -8,7 +8,7 @@ POPPY ?= poppy
 EQCHECK ?= eqcheck
 
 # Every tool gets the same thread count, so runs repeat exactly.
-TOOL_THREADS ?= 6
+TOOL_THREADS ?= 8
 
 # Layout runs OpenROAD-flow-scripts on the team's router.
 export OPENROAD_EXE := $(LAYPNR)
