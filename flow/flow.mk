@@ -147,7 +147,7 @@ $(SCAN_DIR)/cells.f: $(KIT_CELL_MODELS)
 	done
 	ls $(SCAN_DIR)/cells/*.v > $@
 
-SCAN_BENCH := $(addprefix $(PROJECT_ROOT)/scripts/,scan_shift_macros.sv scan_shift_tb.sv)
+SCAN_BENCH := $(addprefix $(PROJECT_ROOT)/scripts/,scan_shift_macros.sv scan_shift_check.sv scan_shift_tb.sv)
 
 $(SCAN_DIR)/passed: $(SCAN_NETLIST) $(LANE_RESULTS)/3_place.odb $(SCAN_DIR)/cells.f $(SCAN_BENCH)
 	rm -f $@

@@ -122,7 +122,28 @@ $(TOP_DIR)/sge_top_place.png: $(TOP_RESULTS)/3_place.def $(PROJECT_ROOT)/flow/sg
 		PLATFORM_DIR=$(PLATFORM_DIR) \
 		openroad -no_init -exit $(PROJECT_ROOT)/flow/sge_top/image.tcl > $(TOP_DIR)/image.log 2>&1
 
-.PHONY: lane-views top-synth top-floorplan top-place top-image top-cts top-route top-final top-clean
+# Scan shift simulation of the top netlist with the six lane netlists
+# The top's chains run through the lanes' chains, so the lanes' routed netlist
+# is simulated inside it.
+TOP_SCAN_DIR := $(TOP_DIR)/scan
+TOP_SCAN_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TOP_SCAN_CHAINS ?= $(TOP_REPORTS)/3_scan_chains.rpt
+TOP_SCAN_BENCH := $(addprefix $(PROJECT_ROOT)/scripts/,scan_shift_macros.sv scan_shift_check.sv scan_shift_top_tb.sv)
+
+$(TOP_SCAN_DIR)/passed: $(TOP_SCAN_NETLIST) $(SCAN_NETLIST) $(TOP_SCAN_CHAINS) $(SCAN_DIR)/cells.f $(TOP_SCAN_BENCH)
+	rm -f $@
+	mkdir -p $(TOP_SCAN_DIR)
+	grep -q '^chain' $(TOP_SCAN_CHAINS)
+	! grep '^chain' $(TOP_SCAN_CHAINS) | grep -q 'length unknown'
+	cd $(TOP_SCAN_DIR) && $(SIMULATE_GATES) $(call simulator_threads,$(TOOL_THREADS)) \
+		-f $(SCAN_DIR)/cells.f $(TOP_SCAN_NETLIST) $(SCAN_NETLIST) $(TOP_SCAN_BENCH) --top scan_shift_top_tb \
+		$$(awk '/^chain/ {printf "+chain%s=%s ", $$2, $$4}' $(TOP_SCAN_CHAINS)) > shift.log 2>&1 \
+		|| { tail -n 20 shift.log; exit 1; }
+	grep -q "SCAN SHIFT PASS" $(TOP_SCAN_DIR)/shift.log || { tail -n 20 $(TOP_SCAN_DIR)/shift.log; exit 1; }
+	grep "^chain" $(TOP_SCAN_DIR)/shift.log
+	touch $@
+
+.PHONY: lane-views top-synth top-floorplan top-place top-image top-cts top-route top-final top-scan top-clean
 lane-views: $(LANE_VIEW_FILES)
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -131,6 +152,7 @@ top-image: $(TOP_DIR)/sge_top_place.png
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
+top-scan: $(TOP_SCAN_DIR)/passed
 
 top-clean:
 	rm -rf $(TOP_DIR)
