@@ -13,7 +13,7 @@ VENV := $(BUILD_DIR)/venv
 help:
 	@echo "make cases        regenerate the testbench cases from the reference model"
 	@echo "make test         model tests, case check, floorplan checker test"
-	@echo "make bench        testbench on the RTL through the sign-off command"
+	@echo "make bench        testbench, coverage and mutants on the RTL through the sign-off command"
 	@echo "make lane-place   lane partition through placement"
 	@echo "make top-place    top level through placement, lanes as blocks"
 	@echo "make reset-xcheck  four-state check that no control output is unknown after reset"
@@ -35,10 +35,10 @@ test: $(VENV)/bin/pytest
 	$(PYTHON) model/gen_cases.py --check
 	$(VENV)/bin/pytest -q -p no:cacheprovider model tests
 
-# Bench on the RTL, both levels' designs, with lock and design checks
+# Bench on the RTL, its coverage and mutants, at both levels, with lock and design checks
 bench:
-	$(SIGNOFF) run signoff/sge_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/top-function
-	$(SIGNOFF) run signoff/sge_lane.toml --only lock,design,bench,mutants --out $(CI_DIR)/lane-function
+	$(SIGNOFF) run signoff/sge_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top-function
+	$(SIGNOFF) run signoff/sge_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lane-function
 
 # Lane through global placement, its equivalence and the early sign-off checks
 LANE_GP := $(LANE_RESULTS)/3_3_place_gp.odb
@@ -84,7 +84,7 @@ signoff-lane: tools-present lane-final lane-scan lane-views
 signoff-top: signoff-lane top-final
 	$(SIGNOFF) run signoff/sge_top.toml
 
-signoff: signoff-top reset-xcheck flat-timing
+signoff: signoff-top top-scan reset-xcheck flat-timing
 	$(MAKE) --no-print-directory check-targets TARGETS_STAGE=6_final
 
 ci: tools-present test reset-xcheck bench lane-place lane-prove early-lane top-synth early-top check-floorplan
