@@ -8,8 +8,9 @@ import sys
 # Channel, spine and edge margin are the ones the lane's outline was sized for.
 from floorplan import CHANNEL, MARGIN_X, MARGIN_Y, SPINE, STEP_X, STEP_Y, TOP_EDGE, lane_count, snap_up
 
-# Spine wires: segment bus 264, gather chain 532, ranges 70, status and credits
-SPINE_WIRES = 930
+# Spine wires at the busiest point: segment bus 264, gather link 581, ranges 70,
+# and the status, credit and reset wires, as the plan's floorplan section counts them
+SPINE_WIRES = 980
 TRACK_SHARE = 0.6
 
 
