@@ -107,7 +107,9 @@ proc slack_summary {label delay through} {
 }
 
 # Report
+# Every group must meet: a negative worst slack in any of them fails the check.
 set lines [list "corner $corner, [llength $lanes] lanes, wires $wires"]
+set missed {}
 foreach {label delay through} [list \
     "setup lane to top" max $lane_outputs \
     "setup top to lane" max $lane_inputs \
@@ -118,10 +120,22 @@ foreach {label delay through} [list \
     exit 1
   }
   lappend lines $line
+  if {[lindex $line end-6] < 0} {
+    lappend missed $label
+  }
 }
 foreach {label delay} {"setup whole design" max "hold whole design" min} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
   lappend lines [format "%-22s wns %9.1f ps  tns %11.1f ps" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd $delay]] [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]]
+    $worst [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]]
+  if {$worst < 0} {
+    lappend missed $label
+  }
+}
+if {[llength $missed]} {
+  lappend lines "FAIL at $corner: [join $missed {, }]"
+} else {
+  lappend lines "PASS at $corner"
 }
 
 set out [open $report_file w]
@@ -133,3 +147,6 @@ puts $out ""
 report_checks -through $lane_outputs -path_delay max -format full_clock_expanded > $report_file.paths
 report_checks -through $lane_inputs -path_delay min -format full_clock_expanded >> $report_file.paths
 close $out
+if {[llength $missed]} {
+  exit 1
+}
