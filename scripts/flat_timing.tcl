@@ -61,7 +61,11 @@ if {$wires eq "spef"} {
 
 # Constraints
 # The routed clock trees are timed as built. A trial on placed netlists keeps the
-# clocks ideal, because no tree exists yet.
+# clocks ideal, because no tree exists yet. With a tree, the port budgets count from
+# its mean arrival, as sign-off takes them.
+if {$wires eq "spef"} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
 if {$wires eq "spef"} {
   set_propagated_clock [all_clocks]
