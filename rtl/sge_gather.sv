@@ -176,38 +176,41 @@ module sge_gather
 
     // Entry data
     // An entry is written only while it is free, so a granted source that turns out not to be
-    // valid leaves harmless data behind. Each group of bits has its own copy of the selects.
-    logic [2:0] select_copy [2][GROUPS];
-    logic       hold_copy [2][GROUPS];
-    logic       oldest_copy [GROUPS];
-
-    always_ff @(posedge clk) begin
-      for (int group = 0; group < GROUPS; group++) begin
-        for (int entry = 0; entry < 2; entry++) begin
-          select_copy[entry][group] <= select_next[entry];
-          hold_copy[entry][group] <= select_next[entry] == 3'b000;
-        end
-        oldest_copy[group] <= oldest_next;
-      end
-    end
-
-    // Each group's bits of each entry are a register of their own, written by one process.
+    // valid leaves harmless data behind. Each group of bits has its own copy of the selects,
+    // kept in the group's scope as plain vectors rather than arrays, so that every tool names
+    // a copy after the group that reads it.
     for (genvar group = 0; group < GROUPS; group++) begin : g_group
       localparam int LOW = group * GROUP_BITS;
       localparam int WIDTH = (LOW + GROUP_BITS > BEAT_BITS) ? BEAT_BITS - LOW : GROUP_BITS;
 
-      logic [WIDTH-1:0] beat [2];
+      logic                      oldest_copy;
+      logic [1:0][WIDTH-1:0]     beats;
 
-      for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-        always_ff @(posedge clk) begin
-          beat[entry] <= ({WIDTH{select_copy[entry][group][UPSTREAM]}} & upstream_beat[LOW +: WIDTH])
-                         | ({WIDTH{select_copy[entry][group][NORTH]}} & north_beat[LOW +: WIDTH])
-                         | ({WIDTH{select_copy[entry][group][SOUTH]}} & south_beat[LOW +: WIDTH])
-                         | ({WIDTH{hold_copy[entry][group]}} & beat[entry]);
-        end
+      always_ff @(posedge clk) begin
+        oldest_copy <= oldest_next;
       end
 
-      assign hop_beat[column][LOW +: WIDTH] = oldest_copy[group] ? beat[1] : beat[0];
+      for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+        logic [2:0]       select_copy;
+        logic             hold_copy;
+        logic [WIDTH-1:0] beat;
+
+        always_ff @(posedge clk) begin
+          select_copy <= select_next[entry];
+          hold_copy <= select_next[entry] == 3'b000;
+        end
+
+        always_ff @(posedge clk) begin
+          beat <= ({WIDTH{select_copy[UPSTREAM]}} & upstream_beat[LOW +: WIDTH])
+                  | ({WIDTH{select_copy[NORTH]}} & north_beat[LOW +: WIDTH])
+                  | ({WIDTH{select_copy[SOUTH]}} & south_beat[LOW +: WIDTH])
+                  | ({WIDTH{hold_copy}} & beat);
+        end
+
+        assign beats[entry] = beat;
+      end
+
+      assign hop_beat[column][LOW +: WIDTH] = oldest_copy ? beats[1] : beats[0];
     end
 
     // Arbitration for the next cycle
