@@ -20,6 +20,7 @@ help:
 	@echo "make check-targets utilization, SLVT share, channels, IR sum, cells as placed"
 	@echo "make flat-timing  timing across the hierarchy at SS and FF (routed levels)"
 	@echo "make signoff      both levels to GDS, the sign-off command and the own checks"
+	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and constraints for chip integration"
 	@echo "make ci           what CI runs"
 
 # Python test tools

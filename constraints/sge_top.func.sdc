@@ -21,7 +21,11 @@ if {!([info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE))} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written with SDC_NO_DRIVER set, because a driver on clk would be
+# counted into every arc of the view.
+if {!([info exists ::env(SDC_NO_DRIVER)] && $::env(SDC_NO_DRIVER))} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # On-chip variation

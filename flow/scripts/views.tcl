@@ -1,10 +1,11 @@
-# Lane views for the top: Liberty for one corner, and the abstract LEF
+# Timing views and abstract LEF of a hardened level, one corner a session
 #
-# Each corner is written in a session of its own, because with several
-# corners loaded every view takes the slow clock-to-output and hides hold at
-# the top. The constraints are read with SDC_NO_DRIVER set, so that no driver
-# on clk is counted into the arcs.
+# Each corner is written in a session of its own, because with several corners
+# loaded every view takes the slow clock-to-output and hides hold one level up.
+# The constraints are read with SDC_NO_DRIVER set, so that no driver on clk is
+# counted into the arcs.
 
+set design $::env(VIEW_DESIGN)
 set corner $::env(VIEW_CORNER)
 set platform $::env(PLATFORM_DIR)
 set views $::env(VIEW_DIR)
@@ -29,6 +30,16 @@ foreach macro {fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
+# Hardened blocks inside this level, with their view of this corner
+if {[info exists ::env(VIEW_BLOCK_LEFS)]} {
+  foreach lef $::env(VIEW_BLOCK_LEFS) {
+    read_lef $lef
+  }
+  foreach lib $::env(VIEW_BLOCK_LIBS) {
+    read_liberty $lib
+  }
+}
+
 # Layout and constraints
 read_db $::env(VIEW_LAYOUT)
 set ::clock_tree_built $::env(VIEW_CLOCK_TREE)
@@ -43,7 +54,7 @@ if {[info exists ::env(VIEW_SPEF)] && [file exists $::env(VIEW_SPEF)]} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name sge_lane_$corner -cell_name sge_lane $views/sge_lane_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/sge_lane.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
