@@ -301,7 +301,9 @@ def ir_drop(folder, level):
     if report["checks"]["ir"].get("status") not in ("pass", "fail"):
         raise Unreadable(f"the {level} ir check ended as {report['checks']['ir'].get('status')}")
     figures = dict(report.get("figures", {}))
-    figures.update(report["checks"]["ir"].get("figures", {}))
+    # A check's own figures may come as records with their value inside.
+    for name, figure in report["checks"]["ir"].get("figures", {}).items():
+        figures[name] = figure.get("value") if isinstance(figure, dict) else figure
     if not isinstance(figures.get("ir_drop_pct"), (int, float)):
         raise Unreadable(f"the {level} sign-off report has no ir_drop_pct ({path})")
     return float(figures["ir_drop_pct"]), report.get("top", "?")

@@ -168,6 +168,15 @@ def test_ir_over_the_sum_fails(inputs):
     assert "FAIL IR sum: 3.20%" in result.stdout
 
 
+def test_ir_figure_as_a_record_is_read(inputs):
+    report = json.loads(signoff_report("sge_top", None))
+    report["checks"]["ir"]["figures"] = {"ir_drop_pct": {"value": 2.5, "recorded": False, "scale": None}}
+    (inputs / "top_signoff" / "report.json").write_text(json.dumps(report))
+    result = run_checker(inputs)
+    assert result.returncode == 1
+    assert "FAIL IR sum: 3.20%" in result.stdout
+
+
 @pytest.mark.parametrize("report", [None, signoff_report("sge_top", 2.0, ran=False),
                                     signoff_report("sge_top", None), "{"])
 def test_ir_without_a_figure_is_not_run(inputs, report):
