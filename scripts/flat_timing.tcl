@@ -84,8 +84,8 @@ foreach lane $lanes {
   }
 }
 
-proc slack_summary {label delay through} {
-  set ends [find_timing_paths -through $through -path_delay $delay \
+proc slack_summary {label delay args} {
+  set ends [find_timing_paths {*}$args -path_delay $delay \
     -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
   set worst ""
   set total 0.0
@@ -111,15 +111,21 @@ proc slack_summary {label delay through} {
 }
 
 # Report
-# Every group must meet: a negative worst slack in any of them fails the check.
+# Every group between registers must meet: a negative worst slack in any of them fails the
+# check. Paths from and to the top's ports are listed but not judged, because their budgets
+# count from the mean clock arrival of all registers here, lanes' flops included, while the
+# top's sign-off counts it over the top's port registers alone and judges those paths.
+set registers [all_registers]
 set lines [list "corner $corner, [llength $lanes] lanes, wires $wires"]
 set missed {}
-foreach {label delay through} [list \
-    "setup lane to top" max $lane_outputs \
-    "setup top to lane" max $lane_inputs \
-    "hold lane to top" min $lane_outputs \
-    "hold top to lane" min $lane_inputs] {
-  set line [slack_summary $label $delay $through]
+foreach {label delay options} [list \
+    "setup lane to top" max [list -through $lane_outputs -to $registers] \
+    "setup top to lane" max [list -through $lane_inputs -from $registers] \
+    "hold lane to top" min [list -through $lane_outputs -to $registers] \
+    "hold top to lane" min [list -through $lane_inputs -from $registers] \
+    "setup all registers" max [list -from $registers -to $registers] \
+    "hold all registers" min [list -from $registers -to $registers]] {
+  set line [slack_summary $label $delay {*}$options]
   if {$line eq "0"} {
     exit 1
   }
@@ -128,13 +134,9 @@ foreach {label delay through} [list \
     lappend missed $label
   }
 }
-foreach {label delay} {"setup whole design" max "hold whole design" min} {
-  set worst [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
-  lappend lines [format "%-22s wns %9.1f ps  tns %11.1f ps" $label \
-    $worst [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]]
-  if {$worst < 0} {
-    lappend missed $label
-  }
+foreach {label delay} {"setup with ports" max "hold with ports" min} {
+  lappend lines [format "%-22s wns %9.1f ps  tns %11.1f ps  (not judged)" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd $delay]] [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]]
 }
 if {[llength $missed]} {
   lappend lines "FAIL at $corner: [join $missed {, }]"
