@@ -115,22 +115,24 @@ proc slack_summary {label delay args} {
 # check. Paths from and to the top's ports are listed but not judged, because their budgets
 # count from the mean clock arrival of all registers here, lanes' flops included, while the
 # top's sign-off counts it over the top's port registers alone and judges those paths.
+# Hold across the lane boundary keeps 6 ps in hand, the most that flat timing has been seen
+# to lose against a block timed alone.
 set registers [all_registers]
 set lines [list "corner $corner, [llength $lanes] lanes, wires $wires"]
 set missed {}
-foreach {label delay options} [list \
-    "setup lane to top" max [list -through $lane_outputs -to $registers] \
-    "setup top to lane" max [list -through $lane_inputs -from $registers] \
-    "hold lane to top" min [list -through $lane_outputs -to $registers] \
-    "hold top to lane" min [list -through $lane_inputs -from $registers] \
-    "setup all registers" max [list -from $registers -to $registers] \
-    "hold all registers" min [list -from $registers -to $registers]] {
+foreach {label delay bound options} [list \
+    "setup lane to top" max 0 [list -through $lane_outputs -to $registers] \
+    "setup top to lane" max 0 [list -through $lane_inputs -from $registers] \
+    "hold lane to top" min 6 [list -through $lane_outputs -to $registers] \
+    "hold top to lane" min 6 [list -through $lane_inputs -from $registers] \
+    "setup all registers" max 0 [list -from $registers -to $registers] \
+    "hold all registers" min 0 [list -from $registers -to $registers]] {
   set line [slack_summary $label $delay {*}$options]
   if {$line eq "0"} {
     exit 1
   }
-  lappend lines $line
-  if {[lindex $line end-6] < 0} {
+  lappend lines "$line  at least $bound"
+  if {[lindex $line end-6] < $bound} {
     lappend missed $label
   }
 }
