@@ -79,11 +79,14 @@ readme-picture: runs/img/sge_lane_place.png runs/img/sge_top_place.png
 # Sign-off of both levels from a clean checkout: each level to GDS, the sign-off
 # command at the lane and then at the top (which needs the lane's run), then the
 # project's own checks. Any failure stops the target with its reason.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
+SIGNOFF_FLAGS ?=
+
 signoff-lane: tools-present lane-final lane-scan lane-views
-	$(SIGNOFF) run signoff/sge_lane.toml
+	$(SIGNOFF) run signoff/sge_lane.toml $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-lane top-final
-	$(SIGNOFF) run signoff/sge_top.toml
+	$(SIGNOFF) run signoff/sge_top.toml $(SIGNOFF_FLAGS)
 
 signoff: signoff-top top-scan reset-xcheck flat-timing
 	$(MAKE) --no-print-directory check-targets TARGETS_STAGE=6_final
