@@ -82,13 +82,18 @@ readme-picture: runs/img/sge_lane_place.png runs/img/sge_top_place.png
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
 SIGNOFF_FLAGS ?=
 
+# Only SIGNOFF PASS lets the target go on; an OPEN verdict stops it too.
+signoff_level = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff-$(1).log 2>&1; \
+	status=$$?; grep -v '^        ' $(BUILD_DIR)/signoff-$(1).log; test $$status -eq 0 && \
+	grep -q '^SIGNOFF PASS' $(BUILD_DIR)/signoff-$(1).log
+
 signoff-lane: tools-present lane-final lane-scan lane-views
-	$(SIGNOFF) run signoff/sge_lane.toml $(SIGNOFF_FLAGS)
+	$(call signoff_level,sge_lane)
 
 signoff-top: signoff-lane top-final
-	$(SIGNOFF) run signoff/sge_top.toml $(SIGNOFF_FLAGS)
+	$(call signoff_level,sge_top)
 
-signoff: signoff-top top-scan reset-xcheck flat-timing
+signoff: signoff-top top-scan reset-xcheck flat-timing handoff
 	$(MAKE) --no-print-directory check-targets TARGETS_STAGE=6_final
 
 ci: tools-present test reset-xcheck bench lane-place lane-prove early-lane top-synth early-top check-floorplan
