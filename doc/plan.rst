@@ -824,10 +824,13 @@ LVS. Our own scripts cover the rest:
      - Bound
    * - Flat timing
      - Each level's final netlist and parasitics linked flat, at SS and FF in
-       ``func``
+       ``func``, on paths between registers (the top's sign-off judges the
+       port paths, whose budgets it counts from the top's port registers)
      - No negative setup or hold slack, 6 ps hold on lane port paths
    * - Scan shift simulation
-     - A pattern shifted through each of the 16 top chains on the netlist
+     - A pattern shifted through each of the 4 lane chains on the lane's
+       routed netlist, and through each of the 16 top chains on the top's
+       routed netlist with the six lanes inside
      - Every bit arrives after its chain's length
    * - Four-state reset simulation
      - The RTL from an unknown start through each reset
