@@ -69,12 +69,12 @@ runs/img/sge_lane_place.png: $(LANE_RESULTS)/3_place.def flow/scripts/image.tcl
 		openroad -no_init -exit flow/scripts/image.tcl > $(BUILD_DIR)/readme_picture.log 2>&1
 	convert $(BUILD_DIR)/readme_picture.png -colors 16 PNG8:$@
 
-# The top's picture, scaled to 1,000 pixels across
-runs/img/sge_top_place.png: $(TOP_DIR)/sge_top_place.png
+# The top's pictures, scaled to 1,000 pixels across
+runs/img/sge_top_place.png runs/img/sge_top_final.png: runs/img/%.png: $(TOP_DIR)/%.png
 	mkdir -p $(@D)
 	convert $< -resize 1000x -colors 16 PNG8:$@
 
-readme-picture: runs/img/sge_lane_place.png runs/img/sge_top_place.png
+readme-picture: runs/img/sge_lane_place.png runs/img/sge_top_place.png runs/img/sge_top_final.png
 
 # Sign-off of both levels from a clean checkout: each level to GDS, the sign-off
 # command at the lane and then at the top (which needs the lane's run), then the

@@ -117,10 +117,15 @@ $(TOP_RESULTS)/3_place.def $(TOP_REPORTS)/place_timing.rpt &: $(TOP_RESULTS)/3_p
 		$(PROJECT_ROOT)/flow/sge_top/report_place.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/sge_top/report_place.tcl RUN_LOG_NAME_STEM=3_report
 
+top_image = QT_QPA_PLATFORM=offscreen TOP_DEF=$< TOP_IMAGE=$@ LANE_LEF=$(LANE_VIEWS)/sge_lane.lef \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	openroad -no_init -exit $(PROJECT_ROOT)/flow/sge_top/image.tcl > $(@:.png=.log) 2>&1
+
 $(TOP_DIR)/sge_top_place.png: $(TOP_RESULTS)/3_place.def $(PROJECT_ROOT)/flow/sge_top/image.tcl $(LANE_VIEWS)/sge_lane.lef
-	QT_QPA_PLATFORM=offscreen TOP_DEF=$< TOP_IMAGE=$@ LANE_LEF=$(LANE_VIEWS)/sge_lane.lef \
-		PLATFORM_DIR=$(PLATFORM_DIR) \
-		openroad -no_init -exit $(PROJECT_ROOT)/flow/sge_top/image.tcl > $(TOP_DIR)/image.log 2>&1
+	$(top_image)
+
+$(TOP_DIR)/sge_top_final.png: $(TOP_RESULTS)/6_final.def $(PROJECT_ROOT)/flow/sge_top/image.tcl $(LANE_VIEWS)/sge_lane.lef
+	$(top_image)
 
 # Scan shift simulation of the top netlist with the six lane netlists
 # The top's chains run through the lanes' chains, so the lanes' routed netlist

@@ -1,4 +1,4 @@
-# Picture of the placed top, from its DEF
+# Picture of the top, from a DEF of the placed or the routed design
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
