@@ -425,6 +425,11 @@ The modes are ``func`` and ``shift``, each with its own constraints. In
 test enable is ``scan_en`` or ``test_mode``, so every gated clock runs during
 a shift.
 
+With ``test_mode`` or ``scan_en`` at 1, only the scan chains and the resets
+are defined. Most clock gates in the lane also act as their registers' load
+enables, so opening them for test corrupts data in flight, and no traffic
+is specified or tested in these modes.
+
 Each lane has 4 scan chains, and the top has 16 at ``scan_in[15:0]`` and
 ``scan_out[15:0]``. Top chain 15 holds the top's ``pclk`` flops alone. Chains
 0 to 14 join the lanes' chains and the top's own ``clk`` flops, balanced to
