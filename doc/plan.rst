@@ -870,19 +870,73 @@ stands in the pending list with its figure.
 Status
 ------
 
-The testbench runs on the RTL. The workload run prints
-``FIGURE out_beats_per_kcycle 1000``, the intake run
-``FIGURE in_beats_per_kcycle 1000`` and the latency run
-``FIGURE first_beat_latency_cycles 16``. Eleven of the twelve runs pass. The
-random run, which now disables the engine mid-stream, fails until it expects
-the header held at the segment port (plan review, case L3). The sign-off's
-mutant check catches 45 of 50 mutants at the top and 46 of 50 in the lane,
-within its bars, and the survivors are listed for better tests. The
-four-state reset simulation passes.
+The base revision is signed off. A ``make signoff`` from a fresh clone built
+both levels to GDS, and the sign-off command passed at the lane and then at
+the top, in ``func`` and ``shift`` at SS, TT and FF. Every own check in the
+table above passed too (r09).
 
-Both levels are synthesized and placed at full size. The lane places at
--0.5 ps WNS with ``scan_en`` free and +31.5 ps with it held at 0 (r04), and
-the top at +40.4 ps WNS with +11.0 ps hold (r05), with ideal clocks. The
-clock trees, routing, GDS, IR drop, flat timing and the whole sign-off have
-not been run yet, although their scripts exist, so every layout figure above
-comes from placement or is an estimate.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Level
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - Lane
+     - +25.8
+     - +133.6
+     - +191.0
+     - +24.2
+     - +15.0
+     - +8.9
+   * - Top
+     - +34.2
+     - +113.9
+     - +150.8
+     - +23.3
+     - +14.1
+     - +7.1
+
+Slacks are in ps and come from ``func``. In ``shift`` hold is the same, and
+setup has at least 0.65 ns to spare at the 10 ns shift clock. The testbench
+passes all twelve runs at both levels with 100% line and branch coverage.
+The mutant check catches 28 of 30 mutants in the lane and 26 of 30 at the
+top. Each of the seven that survive was compared port by port over all
+twelve runs, and is either equivalent at the ports in functional mode or
+needs a counter to pass 2^25, which no run within the bench's time can reach
+(r09).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit of r09. From then on an RTL change needs a
+reason from a report, a review or a failing test. The lane's outline comes
+from 51% utilization of the base netlist, 4,863.0 um2 of standard cells with
+the scan flops counted over a core of 13,364 um2 less 3,627.2 um2 of macros,
+which the site and track grid round to 49.9%. The top follows from the lane:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 16 24 16
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Core area (um2)
+   * - Lane
+     - 149.040 x 92.880
+     - 13,843
+     - 147.312 x 90.720
+     - 13,364
+   * - Top
+     - 477.360 x 241.920
+     - 115,483
+     - 475.632 x 239.760
+     - 114,038
+
+The coalesce revision has not been built.

@@ -17,4 +17,6 @@ r04    lane    placement      -0.5       -3.2       -17.9     0.10     not run  
 r05    top     placement      +40.4      0          +11.0     0.10     not run   35,261 4,578.3    ``b97c5f5``
 r06    lane    sign-off       +25.8      0          +8.9      0        0         39,332 5,632.2    ``a1d4dd0`` RTL
 r07    top     sign-off       +18.6      0          +4.7      0        0         60,476 7,148      ``1612bf9``
+r08    lane    sign-off pass  +25.8      0          +8.9      0        0         39,332 5,632.2    ``ab79c72``
+r09    top     sign-off pass  +34.2      0          +7.1      0        0         57,408 6,813.5    ``35b606d``
 ====== ======= ============== ========== ========== ========= ======== ========= ====== ========== ========================
