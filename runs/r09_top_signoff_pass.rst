@@ -107,6 +107,17 @@ it over the top's port registers and passes these paths by 7.1 ps.
 Known weaknesses
 ----------------
 
+The top holds 57,408 cells as placed, of them 11,001 hold buffers, most on
+the gather's entry bits behind the lanes' outputs, 9,684 buffers for slew
+and load and 10,569 from setup repair. A trial after this run put two BUFx2
+in front of each lane's clock pin once the tree was built (in the step after
+the tree, before timing repair), which moves the lanes' clock later. It cut
+the hold buffers to 5,698, and flat timing then gave lane-to-top setup
++36.4 ps at SS and hold +39.7 ps at FF. Its whole top run failed one item,
+the slew into ``load_slew13656`` at 0.157 ns (at most 0.15) in both modes,
+so the trial was not taken into this landing. It needs that net mended by an
+ECO on the routed layout and a new whole run.
+
 Mutants that survive, seven in all, were each checked by comparing every
 port of all twelve bench runs on the design and on the mutant, in functional
 mode and with ``test_mode`` at 1:
