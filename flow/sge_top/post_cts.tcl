@@ -5,6 +5,20 @@
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Lane clock pins
+# The tree balances each lane's flops with the top's. At FF the lanes' output
+# flops then reach the gather's entry bits too early, and hold repair put about
+# 11,000 buffers there, while setup across the boundary keeps over 60 ps at SS.
+# Two buffers in front of each lane's clock pin move the lanes' clock later.
+foreach lane [get_cells -filter "ref_name == sge_lane" *] {
+  set clock_pin [get_pins [get_full_name $lane]/clk]
+  foreach stage {0 1} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pin \
+      -buffer_name lane_clock_delay -net_name lane_clock_delay
+  }
+}
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
