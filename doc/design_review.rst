@@ -111,10 +111,12 @@ as in the plan's section Verification.
      - Views per corner, each in a session of its own, from constraints
        without a driving cell. Flat timing is the reference, and the lane
        keeps 6 ps of hold margin on its port paths.
-     - Flat-timing script at SS and FF, against the top's sign-off (r09):
-       hold agrees within 4 ps (lane to top +29.7 flat, +29.8 views, at FF),
-       but the views read lane-to-top setup 37 ps better at SS (+98.1
-       against +61.2 ps), cause not yet known
+     - Flat-timing script at SS and FF, against the top's sign-off. In r09
+       hold agreed within 4 ps, but the views read lane-to-top setup 37 ps
+       better at SS (+98.1 against +61.2 ps). With the lanes' clock two
+       buffers later (r10) all four boundary groups agree within 13 ps
+       (lane-to-top setup +87.3 against +74.1 ps); the cause of the earlier
+       gap was not found
    * - R11
      - Medium
      - About 686 SRAM inputs per lane need hold buffers (about 3,400 cells),

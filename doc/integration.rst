@@ -4,7 +4,7 @@ Rivanna-SGE integration notes
 The block is delivered as one hard macro, ``sge_top``, with the six lanes
 inside it. ``make handoff`` collects its views in ``build/handoff`` after
 ``make signoff`` has passed, with a manifest of SHA-256 checksums. The
-figures below come from the signed-off layout (r09).
+figures below come from the signed-off layout (r10).
 
 Deliverables
 ------------
@@ -28,9 +28,8 @@ lane's SPEF once for each lane instance with ``-path``. Each Liberty view was
 written in a session with only its own corner loaded, from constraints
 without an input driving cell, so the arcs hold no driver delay on ``clk``.
 The top's sign-off times the lanes by their views. Flat timing agreed with it
-on hold across the lane boundary to within 4 ps, but read setup from the
-lanes' outputs 37 ps worse at SS (+61.2 ps against +98.1 ps), so flat timing
-is the reference for those paths.
+on the lane boundary to within 13 ps (lane-to-top setup at SS, +74.1 ps flat
+against +87.3 ps), and flat timing is the reference for those paths.
 
 Outline and pins
 ----------------
@@ -48,7 +47,7 @@ Clocks and constraints
 ============ ============ ============ ==========================================
 Clock        Func         Shift        Notes
 ============ ============ ============ ==========================================
-``clk``      943 ps       10 ns        Insertion 451 ps at SS, 272 ps at FF
+``clk``      943 ps       10 ns        Insertion 421 ps at SS, 251 ps at FF
 ``pclk``     10 ns        10 ns        Asynchronous to ``clk``
 ============ ============ ============ ==========================================
 

@@ -873,7 +873,9 @@ Status
 The base revision is signed off. A ``make signoff`` from a fresh clone built
 both levels to GDS, and the sign-off command passed at the lane and then at
 the top, in ``func`` and ``shift`` at SS, TT and FF. Every own check in the
-table above passed too (r09).
+table above passed too (r09). The top was then rebuilt with each lane's
+clock two buffers later, which halved its hold buffers, and passed again
+(r10), the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -894,12 +896,12 @@ table above passed too (r09).
      - +15.0
      - +8.9
    * - Top
-     - +34.2
-     - +113.9
-     - +150.8
-     - +23.3
-     - +14.1
-     - +7.1
+     - +18.6
+     - +101.3
+     - +145.3
+     - +30.0
+     - +18.2
+     - +10.8
 
 Slacks are in ps and come from ``func``. In ``shift`` hold is the same, and
 setup has at least 0.65 ns to spare at the 10 ns shift clock. The testbench

@@ -19,4 +19,5 @@ r06    lane    sign-off       +25.8      0          +8.9      0        0        
 r07    top     sign-off       +18.6      0          +4.7      0        0         60,476 7,148      ``1612bf9``
 r08    lane    sign-off pass  +25.8      0          +8.9      0        0         39,332 5,632.2    ``ab79c72``
 r09    top     sign-off pass  +34.2      0          +7.1      0        0         57,408 6,813.5    ``35b606d``
+r10    top     sign-off pass  +18.6      0          +10.8     0        0         47,281 6,037.3    ``39688aa``
 ====== ======= ============== ========== ========== ========= ======== ========= ====== ========== ========================

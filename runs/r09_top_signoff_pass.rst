@@ -114,9 +114,8 @@ in front of each lane's clock pin once the tree was built (in the step after
 the tree, before timing repair), which moves the lanes' clock later. It cut
 the hold buffers to 5,698, and flat timing then gave lane-to-top setup
 +36.4 ps at SS and hold +39.7 ps at FF. Its whole top run failed one item,
-the slew into ``load_slew13656`` at 0.157 ns (at most 0.15) in both modes,
-so the trial was not taken into this landing. It needs that net mended by an
-ECO on the routed layout and a new whole run.
+the slew into ``load_slew13656`` at 0.157 ns (at most 0.15) in both modes.
+With a slew margin in the repairs it became r10.
 
 Mutants that survive, seven in all, were each checked by comparing every
 port of all twelve bench runs on the design and on the mutant, in functional

@@ -17,16 +17,16 @@ sge_lane,wire_length_um,249628
 sge_top,bench_first_beat_latency_cycles,16
 sge_top,bench_in_beats_per_kcycle,1000
 sge_top,bench_out_beats_per_kcycle,1000
-sge_top,cell_area_um2,6813.48
+sge_top,cell_area_um2,6037.29
 sge_top,core_area_um2,114038
 sge_top,die_area_um2,115483
 sge_top,excepted_endpoints,1572
 sge_top,exceptions,19
-sge_top,hold_slack_ns,0.007088
+sge_top,hold_slack_ns,0.010805
 sge_top,max_delays_ns,10.943
 sge_top,period_ns,0.943
-sge_top,power_mw,233.173
-sge_top,setup_slack_ns,0.034183
+sge_top,power_mw,232.759
+sge_top,setup_slack_ns,0.018635
 sge_top,synth_cells,25148
 sge_top,timed_endpoints,31147
-sge_top,wire_length_um,664261
+sge_top,wire_length_um,651239
