@@ -8,6 +8,7 @@ import sys
 
 # Standard-cell area over core area less macro area, at RTL freeze
 UTILIZATION = 0.51
+UTILIZATION_TOLERANCE = 0.005
 
 # The top holds two rows of ceil(N/2) lanes with a channel beside each lane, a
 # spine between the rows and a margin at the north and south edges.
@@ -97,10 +98,12 @@ def outline(lanes, cell_area, macro_area):
     offset = (TOP_ASPECT * (4 * MARGIN_Y + SPINE + TOP_EDGE) - columns * CHANNEL) / columns \
         - 2 * MARGIN_X
     height = (-offset + math.sqrt(offset ** 2 + 4 * slope * core_area)) / (2 * slope)
-    width = core_area / height
 
-    die_width = snap_up(width + 2 * MARGIN_X, STEP_X)
+    # The height takes the next whole row pitch, and the width is solved again
+    # for that height, so the rounding costs at most half a width step.
     die_height = snap_up(height + 2 * MARGIN_Y, STEP_Y)
+    width = core_area / (die_height - 2 * MARGIN_Y)
+    die_width = round(round((width + 2 * MARGIN_X) / STEP_X, 6)) * STEP_X
     return columns, die_width, die_height
 
 
@@ -119,6 +122,9 @@ def main():
     core = (MARGIN_X, MARGIN_Y, die_width - MARGIN_X, die_height - MARGIN_Y)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = cell_area / (core_area - macro_area)
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        sys.exit(f"utilization {100 * utilization:.2f}% is off {100 * UTILIZATION:.0f}% "
+                 f"by more than {100 * UTILIZATION_TOLERANCE:.1f} points")
     top_width = columns * (die_width + CHANNEL)
     top_height = 2 * die_height + SPINE + TOP_EDGE
 

@@ -12,12 +12,10 @@ from pathlib import Path
 from check_floorplan import TOP_ASPECT
 
 # Lane utilization
-# The outline is derived for 51% and its die is then rounded up to a 0.432 x 2.16 um
-# grid, which at the lane's size takes up to about 1.5 points off. We accept 2 points
-# either way, so that rounding passes and a netlist that has grown since the outline
-# was fixed fails.
+# The outline's width is solved on its 0.432 um step for the rounded height, which
+# leaves at most 0.2 points, so half a point either way holds the outline to 51%.
 UTILIZATION = 51.0
-UTILIZATION_TOLERANCE = 2.0
+UTILIZATION_TOLERANCE = 0.5
 
 SLVT_SHARE_MAX = 35.0
 CHANNEL_MAX_UM = 12.0
@@ -222,7 +220,7 @@ def check_utilization(args, sizes, report):
     low, high = UTILIZATION - UTILIZATION_TOLERANCE, UTILIZATION + UTILIZATION_TOLERANCE
     report.check("lane utilization", low <= value <= high,
                  f"{value:.1f}% of the {args.utilization_basis} netlist, "
-                 f"target {UTILIZATION:.0f}% within {low:.0f} to {high:.0f}%")
+                 f"target {UTILIZATION:.1f}% within {low:.1f} to {high:.1f}%")
 
 
 def slvt_share(design, sizes, name, report):

@@ -133,6 +133,14 @@ def test_grown_netlist_fails_utilization(inputs):
     assert "FAIL lane utilization: 57.2%" in result.stdout
 
 
+def test_outline_rounded_a_row_up_fails_utilization(inputs):
+    # As the lane outline stood before it was solved for 51%: 49.9% passed a 2-point tolerance
+    (inputs / "lane.v").write_text(lane_netlist(inverters=184))
+    result = run_checker(inputs)
+    assert result.returncode == 1
+    assert "FAIL lane utilization: 50.0% of the scan netlist, target 51.0% within 50.5 to 51.5%" in result.stdout
+
+
 def test_scan_basis_is_checked_on_request(inputs):
     (inputs / "lane.v").write_text(lane_netlist(inverters=210))
     result = run_checker(inputs, "--utilization-basis", "scan")
