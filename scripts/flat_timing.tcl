@@ -63,11 +63,21 @@ if {$wires eq "spef"} {
 # The routed clock trees are timed as built. A trial on placed netlists keeps the
 # clocks ideal, because no tree exists yet. With a tree, the port budgets count from
 # its mean arrival, as sign-off takes them.
+# The top's sign-off times the lanes by their views, so its mean arrival is taken
+# over the top's own registers. The lanes' clock pins are held at 0 while the
+# constraints are read, so that the lanes' flops drop out of that mean here too.
+set lane_clocks [get_pins -of_objects $lanes -filter "name == clk"]
+if {[llength $lane_clocks] != [llength $lanes]} {
+  puts "flat-timing: FAIL, [llength $lane_clocks] clk pins on [llength $lanes] lanes"
+  exit 1
+}
 if {$wires eq "spef"} {
   set ::clock_tree_built 1
+  set_case_analysis 0 $lane_clocks
 }
 read_sdc $sdc
 if {$wires eq "spef"} {
+  unset_case_analysis $lane_clocks
   set_propagated_clock [all_clocks]
 }
 
@@ -111,13 +121,12 @@ proc slack_summary {label delay args} {
 }
 
 # Report
-# Every group between registers must meet: a negative worst slack in any of them fails the
-# check. Paths from and to the top's ports are listed but not judged, because their budgets
-# count from the mean clock arrival of all registers here, lanes' flops included, while the
-# top's sign-off counts it over the top's port registers alone and judges those paths.
-# Hold across the lane boundary keeps 6 ps in hand, the most that flat timing has been seen
-# to lose against a block timed alone.
+# Every group must meet: a negative worst slack in any of them fails the check.
+# Hold across the lane boundary keeps 6 ps in hand, the most that flat timing has been
+# seen to lose against a block timed alone.
 set registers [all_registers]
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
 set lines [list "corner $corner, [llength $lanes] lanes, wires $wires"]
 set missed {}
 foreach {label delay bound options} [list \
@@ -126,7 +135,11 @@ foreach {label delay bound options} [list \
     "hold lane to top" min 6 [list -through $lane_outputs -to $registers] \
     "hold top to lane" min 6 [list -through $lane_inputs -from $registers] \
     "setup all registers" max 0 [list -from $registers -to $registers] \
-    "hold all registers" min 0 [list -from $registers -to $registers]] {
+    "hold all registers" min 0 [list -from $registers -to $registers] \
+    "setup from inputs" max 0 [list -from $inputs] \
+    "setup to outputs" max 0 [list -to $outputs] \
+    "hold from inputs" min 0 [list -from $inputs] \
+    "hold to outputs" min 0 [list -to $outputs]] {
   set line [slack_summary $label $delay {*}$options]
   if {$line eq "0"} {
     exit 1
@@ -135,10 +148,6 @@ foreach {label delay bound options} [list \
   if {[lindex $line end-6] < $bound} {
     lappend missed $label
   }
-}
-foreach {label delay} {"setup with ports" max "hold with ports" min} {
-  lappend lines [format "%-22s wns %9.1f ps  tns %11.1f ps  (not judged)" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd $delay]] [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]]
 }
 if {[llength $missed]} {
   lappend lines "FAIL at $corner: [join $missed {, }]"
@@ -154,6 +163,8 @@ foreach line $lines {
 puts $out ""
 report_checks -through $lane_outputs -path_delay max -format full_clock_expanded > $report_file.paths
 report_checks -through $lane_inputs -path_delay min -format full_clock_expanded >> $report_file.paths
+report_checks -from $inputs -path_delay min_max -group_path_count 5 -format full_clock_expanded >> $report_file.paths
+report_checks -to $outputs -path_delay min_max -group_path_count 5 -format full_clock_expanded >> $report_file.paths
 close $out
 if {[llength $missed]} {
   exit 1
