@@ -76,11 +76,13 @@ runs/img/sge_top_place.png runs/img/sge_top_final.png: runs/img/%.png: $(TOP_DIR
 
 readme-picture: runs/img/sge_lane_place.png runs/img/sge_top_place.png runs/img/sge_top_final.png
 
-# Sign-off of both levels from a clean checkout: each level to GDS, the sign-off
-# command at the lane and then at the top (which needs the lane's run), then the
-# project's own checks. Any failure stops the target with its reason.
+# Sign-off from a clean checkout: for each revision, each level to GDS, the
+# sign-off command at the lane and then at the top (which needs the lane's
+# run), then the project's own checks, and at the end the hand-off of every
+# revision. Any failure stops the target with its reason.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
 SIGNOFF_FLAGS ?=
+REVISIONS ?= base coalesce
 
 # Only SIGNOFF PASS lets the target go on; an OPEN verdict stops it too.
 signoff_level = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff-$(1).log 2>&1; \
@@ -88,14 +90,20 @@ signoff_level = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(BUILD_DIR)
 	grep -q '^SIGNOFF PASS' $(BUILD_DIR)/signoff-$(1).log
 
 signoff-lane: tools-present lane-final lane-scan lane-views
-	$(call signoff_level,sge_lane)
+	$(call signoff_level,sge_lane$(REVISION_SUFFIX))
 
 signoff-top: signoff-lane top-final
-	$(call signoff_level,sge_top)
+	$(call signoff_level,sge_top$(REVISION_SUFFIX))
 
-signoff: signoff-top top-scan reset-xcheck flat-timing handoff
+signoff-revision: signoff-top top-scan reset-xcheck flat-timing
 	$(MAKE) --no-print-directory check-targets TARGETS_STAGE=6_final
+
+signoff:
+	for revision in $(REVISIONS); do \
+		$(MAKE) --no-print-directory signoff-revision REVISION=$$revision || exit 1; \
+	done
+	$(MAKE) --no-print-directory handoff REVISIONS="$(REVISIONS)"
 
 ci: tools-present test reset-xcheck bench lane-place lane-prove early-lane top-synth early-top check-floorplan
 
-.PHONY: help cases test bench readme-picture signoff signoff-lane signoff-top lane-gp early-lane early-top check-floorplan ci
+.PHONY: help cases test bench readme-picture signoff signoff-revision signoff-lane signoff-top lane-gp early-lane early-top check-floorplan ci

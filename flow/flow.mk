@@ -10,13 +10,29 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 PYTHON ?= python3
 
 BUILD_DIR := $(PROJECT_ROOT)/build
-LANE_DIR := $(BUILD_DIR)/sge_lane
-LANE_RESULTS := $(LANE_DIR)/results/asap7/sge_lane/base
-LANE_REPORTS := $(LANE_DIR)/reports/asap7/sge_lane/base
+
+# Revisions
+# The base revision builds in build/, a later one in build/REVISION/ from its
+# own design files, on the base revision's floorplans.
+REVISION ?= base
+BASE_LANE_DIR := $(BUILD_DIR)/sge_lane
+BASE_LANE_RESULTS := $(BASE_LANE_DIR)/results/asap7/sge_lane/base
+ifeq ($(REVISION),base)
+REVISION_DIR := $(BUILD_DIR)
+REVISION_SUFFIX :=
+else
+REVISION_DIR := $(BUILD_DIR)/$(REVISION)
+REVISION_SUFFIX := _$(REVISION)
+endif
+
+LANE_DIR := $(REVISION_DIR)/sge_lane
+LANE_RESULTS := $(LANE_DIR)/results/asap7/sge_lane/$(REVISION)
+LANE_REPORTS := $(LANE_DIR)/reports/asap7/sge_lane/$(REVISION)
+LANE_DESIGN := $(PROJECT_ROOT)/designs/sge_lane$(REVISION_SUFFIX).json
 
 LANE_RTL := $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c \
 	'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-	$(PROJECT_ROOT)/designs/sge_lane.json))
+	$(LANE_DESIGN)))
 LANE_SDC ?= $(PROJECT_ROOT)/constraints/sge_lane.func.sdc
 LANE_NETLIST := $(LANE_DIR)/synth/sge_lane.v
 
@@ -54,6 +70,19 @@ $(LANE_NETLIST): $(LANE_RTL) $(LANE_SDC) $(TOOLS_DIR)/synth.tcl $(PROJECT_ROOT)/
 	$(call synthesize_level,sge_lane,$(@D))
 
 # Outline
+# A later revision takes the base outline, and its floorplan stage copies the
+# pins and macros from the base floorplan and checks its power grid against it.
+ifneq ($(REVISION),base)
+$(LANE_DIR)/floorplan.mk: $(BASE_LANE_DIR)/floorplan.mk $(LANE_DIR)/base_floorplan.txt
+	cp $< $@
+	echo "export BASE_FLOORPLAN = $(LANE_DIR)/base_floorplan.txt" >> $@
+
+$(LANE_DIR)/base_floorplan.txt: $(BASE_LANE_RESULTS)/2_floorplan.odb $(PROJECT_ROOT)/flow/scripts/dump_floorplan.tcl \
+		$(PROJECT_ROOT)/flow/scripts/base_floorplan.tcl
+	mkdir -p $(@D)
+	DUMP_LAYOUT=$< DUMP_RECORDS=$@ $(OPENROAD_EXE) -exit $(PROJECT_ROOT)/flow/scripts/dump_floorplan.tcl \
+		> $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); exit 1; }
+else
 $(LANE_DIR)/floorplan.mk: $(LANE_NETLIST) $(PROJECT_ROOT)/rtl/sge_pkg.sv $(PROJECT_ROOT)/flow/floorplan.py
 	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan.py \
 		--package $(PROJECT_ROOT)/rtl/sge_pkg.sv \
@@ -65,6 +94,7 @@ $(LANE_DIR)/floorplan.mk: $(LANE_NETLIST) $(PROJECT_ROOT)/rtl/sge_pkg.sv $(PROJE
 		--lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 		--lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 		--output $@
+endif
 
 # Placement flow
 # Each stage leaves its database in LANE_RESULTS, and the next one starts from it.
@@ -72,6 +102,7 @@ LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/sge_lane/config.mk \
 	WORK_HOME=$(LANE_DIR) \
 	LANE_BUILD=$(LANE_DIR) \
+	FLOW_VARIANT=$(REVISION) \
 	LANE_SDC=$(LANE_SDC) \
 	NUM_CORES=$(TOOL_THREADS) \
 	DONT_USE_CELLS='$(LANE_DONT_USE)'
@@ -79,7 +110,8 @@ LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LANE_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 LANE_HOOKS := $(addprefix $(LANE_SCRIPTS)/,pre_floorplan.tcl post_floorplan.tcl scan_swap.tcl \
 	macros.tcl taps.tcl pdn.tcl post_pdn.tcl pins.tcl checks.tcl) \
-	$(PROJECT_ROOT)/flow/sge_lane/config.mk
+	$(PROJECT_ROOT)/flow/sge_lane/config.mk \
+	$(if $(REVISION_SUFFIX),$(addprefix $(LANE_SCRIPTS)/,base_floorplan.tcl base_macros.tcl base_post_pdn.tcl))
 
 $(LANE_RESULTS)/1_2_yosys.v: $(LANE_NETLIST) $(LANE_SDC)
 	$(LANE_FLOW) do-yosys

@@ -4,14 +4,16 @@ ifndef LANE_DIR
 include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
 endif
 
-TOP_DIR := $(BUILD_DIR)/sge_top
-TOP_RESULTS := $(TOP_DIR)/results/asap7/sge_top/base
-TOP_REPORTS := $(TOP_DIR)/reports/asap7/sge_top/base
+TOP_DIR := $(REVISION_DIR)/sge_top
+TOP_RESULTS := $(TOP_DIR)/results/asap7/sge_top/$(REVISION)
+TOP_REPORTS := $(TOP_DIR)/reports/asap7/sge_top/$(REVISION)
+BASE_TOP_DIR := $(BUILD_DIR)/sge_top
+BASE_TOP_RESULTS := $(BASE_TOP_DIR)/results/asap7/sge_top/base
 TOP_SDC ?= $(PROJECT_ROOT)/constraints/sge_top.func.sdc
 TOP_NETLIST := $(TOP_DIR)/synth/sge_top.v
 TOP_RTL := $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c \
 	'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-	$(PROJECT_ROOT)/designs/sge_top.json))
+	$(PROJECT_ROOT)/designs/sge_top$(REVISION_SUFFIX).json))
 
 # Lane views
 # Written from the lane's final layout and its SPEF. LANE_VIEW_STAGE=3_place
@@ -57,6 +59,17 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl
 	$(call synthesize_level,sge_top,$(@D))
 
 # Outline
+ifneq ($(REVISION),base)
+$(TOP_DIR)/floorplan.mk: $(BASE_TOP_DIR)/floorplan.mk $(TOP_DIR)/base_floorplan.txt
+	cp $< $@
+	echo "export BASE_FLOORPLAN = $(TOP_DIR)/base_floorplan.txt" >> $@
+
+$(TOP_DIR)/base_floorplan.txt: $(BASE_TOP_RESULTS)/2_floorplan.odb $(PROJECT_ROOT)/flow/scripts/dump_floorplan.tcl \
+		$(PROJECT_ROOT)/flow/scripts/base_floorplan.tcl
+	mkdir -p $(@D)
+	DUMP_LAYOUT=$< DUMP_RECORDS=$@ $(OPENROAD_EXE) -exit $(PROJECT_ROOT)/flow/scripts/dump_floorplan.tcl \
+		> $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); exit 1; }
+else
 $(TOP_DIR)/floorplan.mk: $(LANE_VIEWS)/sge_lane.lef $(PROJECT_ROOT)/rtl/sge_pkg.sv \
 		$(PROJECT_ROOT)/flow/top_floorplan.py $(PROJECT_ROOT)/flow/floorplan.py
 	mkdir -p $(@D)
@@ -65,11 +78,15 @@ $(TOP_DIR)/floorplan.mk: $(LANE_VIEWS)/sge_lane.lef $(PROJECT_ROOT)/rtl/sge_pkg.
 		--lane-lef $(LANE_VIEWS)/sge_lane.lef \
 		--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 		--output $@
+endif
 
 # Placement flow
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/sge_top/config.mk \
 	WORK_HOME=$(TOP_DIR) \
+	TOP_BUILD=$(TOP_DIR) \
+	FLOW_VARIANT=$(REVISION) \
+	LANE_SCAN_CHAINS=$(LANE_REPORTS)/3_scan_chains.rpt \
 	TOP_SDC=$(TOP_SDC) \
 	LANE_VIEWS=$(LANE_VIEWS) \
 	NUM_CORES=$(TOOL_THREADS) \
@@ -79,7 +96,9 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # from the stage that it touches.
 TOP_SCRIPTS := $(PROJECT_ROOT)/flow/sge_top
 TOP_HOOKS := $(addprefix $(TOP_SCRIPTS)/,pins.tcl lanes.tcl post_floorplan.tcl scan_swap.tcl pdn.tcl \
-	post_pdn.tcl config.mk) $(PROJECT_ROOT)/flow/scripts/checks.tcl
+	post_pdn.tcl config.mk) $(PROJECT_ROOT)/flow/scripts/checks.tcl \
+	$(if $(REVISION_SUFFIX),$(TOP_SCRIPTS)/base_pins.tcl $(TOP_SCRIPTS)/base_post_pdn.tcl \
+		$(PROJECT_ROOT)/flow/scripts/base_floorplan.tcl)
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
 	$(TOP_FLOW) do-yosys

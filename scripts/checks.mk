@@ -4,7 +4,7 @@ ifndef TOP_DIR
 include $(dir $(lastword $(MAKEFILE_LIST)))../flow/top.mk
 endif
 
-OWN_CHECKS_DIR ?= $(BUILD_DIR)/own-checks
+OWN_CHECKS_DIR ?= $(REVISION_DIR)/own-checks
 CHECK_THREADS ?= 2
 
 # Four-state reset simulation
@@ -18,7 +18,7 @@ reset-xcheck:
 	rm -rf $(XCHECK_DIR)
 	mkdir -p $(XCHECK_DIR)
 	$(PYTHON) -c 'import json,sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
-		$(PROJECT_ROOT)/designs/sge_top.json $(XCHECK_SOURCE) > $(XCHECK_DIR)/files.f
+		$(PROJECT_ROOT)/designs/sge_top$(REVISION_SUFFIX).json $(XCHECK_SOURCE) > $(XCHECK_DIR)/files.f
 	printf '%s\n' $(XCHECK_MODELS) $(PROJECT_ROOT)/tb/reset_xcheck_tb.sv >> $(XCHECK_DIR)/files.f
 	$(SIMULATE) $(call simulator_threads,$(CHECK_THREADS)) -f $(XCHECK_DIR)/files.f \
 		--top reset_xcheck_tb --seed 1 > $(XCHECK_DIR)/simulation.log 2>&1 \
@@ -30,8 +30,8 @@ reset-xcheck:
 # Targets that the sign-off command doesn't measure
 # Placed layouts until the routed ones exist. Sign-off uses TARGETS_STAGE=6_final.
 TARGETS_STAGE ?= 3_place
-LANE_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/sge_lane
-TOP_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/sge_top
+LANE_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/sge_lane$(REVISION_SUFFIX)
+TOP_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/sge_top$(REVISION_SUFFIX)
 CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach macro,fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 

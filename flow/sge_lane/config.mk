@@ -43,12 +43,20 @@ export MACRO_ROWS_HALO_Y = $(LANE_MACRO_HALO)
 # Pins are placed with the power grid (POST_PDN_TCL), clear of its straps. An
 # empty footprint script keeps the flow's own pin placer from moving them.
 export FOOTPRINT_TCL = $(SCRIPTS_DIR)/noop.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/post_floorplan.tcl
+# A later revision takes macros and pins from the base floorplan (BASE_FLOORPLAN)
+# and checks its grid against it.
+ifdef BASE_FLOORPLAN
+export BASE_FLOORPLAN
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/base_macros.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/base_post_pdn.tcl
+else
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/post_pdn.tcl
+endif
 export MAX_ROUTING_LAYER = M6
 
 # Placement

@@ -1,7 +1,7 @@
 # Top level settings for OpenROAD-flow-scripts
 
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_BUILD := $(TOP_ROOT)/build/sge_top
+TOP_BUILD ?= $(TOP_ROOT)/build/sge_top
 LANE_VIEWS ?= $(TOP_ROOT)/build/sge_lane/abstract
 include $(TOP_ROOT)/tools/tools.mk
 
@@ -40,11 +40,19 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/sge_lane_FF.lib
 export LANE_MACRO_HALO = 1
 export MACRO_ROWS_HALO_X = $(LANE_MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(LANE_MACRO_HALO)
-export FOOTPRINT_TCL = $(TOP_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/lanes.tcl
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/post_floorplan.tcl
 export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
+# A later revision takes its pins from the base floorplan (BASE_FLOORPLAN) and
+# checks its lanes and grid against it.
+ifdef BASE_FLOORPLAN
+export BASE_FLOORPLAN
+export FOOTPRINT_TCL = $(TOP_SCRIPTS)/base_pins.tcl
+export POST_PDN_TCL = $(TOP_SCRIPTS)/base_post_pdn.tcl
+else
+export FOOTPRINT_TCL = $(TOP_SCRIPTS)/pins.tcl
 export POST_PDN_TCL = $(TOP_SCRIPTS)/post_pdn.tcl
+endif
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
