@@ -1,4 +1,4 @@
-# Own checks: four-state reset simulation, targets, flat timing
+# Own checks: four-state reset simulation, targets, flat timing, buffer classes
 
 ifndef TOP_DIR
 include $(dir $(lastword $(MAKEFILE_LIST)))../flow/top.mk
@@ -73,4 +73,19 @@ flat-timing:
 	$(call flat_timing,SS)
 	$(call flat_timing,FF)
 
-.PHONY: reset-xcheck check-targets flat-timing
+# Inserted cells by class, net group, span and layer, at one stage of each level
+BUFFER_STAGE ?= 5_1_grt
+BUFFER_DIR ?= $(OWN_CHECKS_DIR)/buffer_classes
+
+buffer_classes = mkdir -p $(BUFFER_DIR) && \
+	BUFFER_LEVEL=$(1) BUFFER_LAYOUT=$(2) \
+	BUFFER_REPORT=$(BUFFER_DIR)/$(1)_$(BUFFER_STAGE).rpt BUFFER_TABLE=$(BUFFER_DIR)/$(1)_$(BUFFER_STAGE).tsv \
+	$(OPENROAD_EXE) -threads 1 -exit $(PROJECT_ROOT)/scripts/buffer_classes.tcl \
+	> $(BUFFER_DIR)/$(1)_$(BUFFER_STAGE).log 2>&1 || { tail -n 5 $(BUFFER_DIR)/$(1)_$(BUFFER_STAGE).log; exit 1; }; \
+	sed -n '/^cells by class/,/^$$/p' $(BUFFER_DIR)/$(1)_$(BUFFER_STAGE).rpt
+
+buffer-classes:
+	$(call buffer_classes,lane,$(LANE_RESULTS)/$(BUFFER_STAGE).odb)
+	$(call buffer_classes,top,$(TOP_RESULTS)/$(BUFFER_STAGE).odb)
+
+.PHONY: reset-xcheck check-targets flat-timing buffer-classes
