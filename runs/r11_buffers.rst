@@ -90,7 +90,7 @@ Hold, FF (ps)               +10.6    +10.8    +10.0    +10.2    -0.1     +10.0
 =========================== ======== ======== ======== ======== ======== ========
 
 ``D`` is read before any repair at global route, so its hold cells are
-those of the clock tree stage. Only B gained anything. With the noise repair off, the
+those of the clock tree stage. Only B gained anything at global route. With the noise repair off, the
 repair at global route adds 1 buffer instead of 4,952, and setup gains
 3.8 ps. That setting is the router's own, so it belongs under ``tools/``.
 It would be a global-route hook for the top, named by the top's
@@ -104,13 +104,28 @@ of the repair. In C the cheaper wires did not stop the placer's repair
 In E the hold repair still took BUFx2 and BUFx4 alone, and the counts were
 unchanged.
 
+Routed B
+--------
+
+We then routed B in detail and ran ``signoff run --only electrical,slack``
+on it. Slack passes, with setup at +24.1 ps and hold at +9.8 ps, against
+r10's +18.6 and +10.8 ps. Slew fails at SS on 7 pins::
+
+    FAIL  electrical   17 of 19 items passed, 202 s
+            fail slew/func/SS: 7 pins over; worst load_slew13609/A 0.1607 ns (at most 0.15),
+            u_reset_sync.u_core_in_pclk_bypass.u_func_select/A 0.1594 ns (at most 0.15)
+    PASS  slack        45 of 45 items passed, 203 s
+
+So the noise repair also covered a few nets whose routed slew came out
+over the estimate, and B can't land as it stands. The next trial is B
+with a larger slew margin in the top's repairs (``SLEW_MARGIN``, now 10%).
+That buys back those few nets with some tens of buffers, not thousands.
+
 Not checked
 -----------
 
-No trial was routed in detail or run through sign-off. Without the noise
-repair, slew after detailed routing is unchecked. That matters because r10
-needed its 10% slew margin after routing. ``signoff run --only
-electrical,slack`` on a routed B is the next step. Nothing was tried that
-would shorten the spine links themselves, such as more register stages or
-per-net layer ranges that keep the links on M4 and M6. The 10 ps hold margin
-was kept and not tried lower. The lane was counted but not rebuilt.
+B with a larger slew margin was not run. No other trial was routed in
+detail or checked. Nothing was tried that would shorten the spine links
+themselves, such as more register stages or per-net layer ranges that keep
+the links on M4 and M6. The 10 ps hold margin was kept and not tried lower.
+The lane was counted but not rebuilt.
