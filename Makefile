@@ -2,6 +2,7 @@
 
 include flow/top.mk
 include scripts/checks.mk
+include eco/coalesce/coalesce.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
