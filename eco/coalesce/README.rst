@@ -64,12 +64,12 @@ coalesce-top-synth`` run the synthesis of each level on that tree, with every
 result under ``build/coalesce/``. After the lane's synthesis, ``make
 coalesce-lane-prove`` proves its netlist equal to the patched RTL.
 
-Changing a patch
-----------------
+Changing the RTL patch
+----------------------
 
-The patches are generated and must not be edited by hand. ``make
+The RTL patch is generated and must not be edited by hand. ``make
 coalesce-edit`` copies the patched tree to ``build/coalesce/edit/``, where the
-files are changed. ``make coalesce-patch-rtl`` (or ``coalesce-patch-tb``) then
-writes the difference of that folder's ``rtl/`` (or ``tb/``) from the frozen
-one back into the patch, with paths ``a/rtl/...`` and ``b/rtl/...`` and no
-time stamps.
+files under ``rtl/`` are changed. ``make coalesce-patch-rtl`` then writes the
+difference of that ``rtl/`` from the frozen one back into ``rtl.patch``, with
+paths ``a/rtl/...`` and ``b/rtl/...`` and no time stamps. The testbench patch
+has its own script in this folder.
