@@ -42,12 +42,14 @@ again in place, two words below ``fill``, with the sum of both counts. Records
 repeat every two words, so the packer's rotate leaves them where they are and
 only the write masks move.
 
-A segment's first record closes its beat in the cycle it arrives, so the first
-beat carries exactly one record and ``fill`` is then zero, which keeps the
-first record from growing. A later beat that reaches 8 records stays open.
-The next record of another value closes it and starts the next beat, and the
-segment's end closes it with ``out_tlast``. Both decisions depend on the data
-alone, so stalls on ``out_ready`` never change the records.
+A segment's first beat closes one cycle after its first record, as in base,
+but takes no second record. A record that arrives in that cycle is placed as
+if the first beat were full, so it starts the next beat. ``fill`` is zero when
+the first beat leaves alone, which keeps the first record from growing. A
+later beat that reaches 8 records stays open. The next record of another
+value closes it and starts the next beat, and the segment's end closes it with
+``out_tlast``. Both decisions depend on the data alone, so stalls on
+``out_ready`` never change the records.
 
 With ``sts_sel`` = 6 the lane returns ``MERGES``, 32 bits, wrapping and
 cleared by a core reset. The top accepts lane counters 0 to 6, so offset
