@@ -31,6 +31,49 @@ The top's sign-off times the lanes by their views. Flat timing agreed with it
 on the lane boundary to within 13 ps (lane-to-top setup at SS, +74.1 ps flat
 against +87.3 ps), and flat timing is the reference for those paths.
 
+Hand-off sets
+-------------
+
+Each revision is handed off as a set of its own, ``build/handoff/base`` and
+``build/handoff/coalesce``, with the folders ``top`` and ``lane`` and a
+``MANIFEST`` of SHA-256 checksums. ``make handoff`` builds the base set, and
+``make handoff REVISIONS="base coalesce"`` builds both. The coalesce set is
+taken from the coalesce layouts under ``build/coalesce``, which have the same
+folders as the base ones, so the two sets hold the same files.
+
+=========================================== ===================================
+File, in ``top`` (``lane`` alike)           Contents
+=========================================== ===================================
+``sge_top.gds``                             Merged layout (the lane's own in
+                                            ``lane``)
+``sge_top.lef``                             Abstract
+``sge_top_SS.lib`` (TT, FF)                 Timing views, one corner each
+``sge_top.v``, ``sge_top.spef``             Routed netlist and its parasitics
+``sge_top.func.SS.sdc`` (func, shift;       Constraints, one mode and corner
+SS, TT, FF)                                 each
+=========================================== ===================================
+
+The constraints of the hand-off read on their own. The project's own files
+source the sign-off's helper and read environment switches, and their port
+budgets count from a reference register on the clock tree. For the hand-off
+they are read as the sign-off reads them, on the routed netlist with its
+SPEF and with the tree built, and written back with every figure resolved
+(``scripts/handoff_sdc.tcl``). A ``-max`` port delay then holds the late
+clock arrival at the reference register and a ``-min`` one the early
+arrival, so the delays count from the clock edge at the ``clk`` or ``pclk``
+port. Because that arrival differs between corners, there is one file per
+corner, and its first lines give the arrivals that it holds. For the base
+top at SS this is 418.3 ps early and 474.9 ps late on ``clk``, so the
+``seg_*`` inputs read 899.9 ps (``-max``) and 418.3 ps (``-min``), and at FF
+708.7 ps and 250.7 ps (``make handoff`` on the r10 layouts).
+
+Each file is read back by ``scripts/read_sdc_check.py`` before the manifest
+is written, in a fresh timing session with only the corner's Liberty and the
+level's netlist. The check fails on a ``source``, an environment variable or
+a reference pin in the file, and on any warning or error while it is read.
+The hand-off files hold the same exceptions, written out port by port, and
+the reason for each stays in the project's constraints.
+
 Outline and pins
 ----------------
 
