@@ -2,6 +2,7 @@
 
 include flow/top.mk
 include scripts/checks.mk
+include flow/handoff.mk
 include eco/coalesce/coalesce.mk
 
 PYTHON ?= python3
@@ -83,7 +84,6 @@ readme-picture: runs/img/sge_lane_place.png runs/img/sge_top_place.png runs/img/
 # revision. Any failure stops the target with its reason.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
 SIGNOFF_FLAGS ?=
-REVISIONS ?= base coalesce
 
 # Only SIGNOFF PASS lets the target go on; an OPEN verdict stops it too.
 signoff_level = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff-$(1).log 2>&1; \

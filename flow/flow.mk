@@ -33,6 +33,12 @@ LANE_DESIGN := $(PROJECT_ROOT)/designs/sge_lane$(REVISION_SUFFIX).json
 LANE_RTL := $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c \
 	'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	$(LANE_DESIGN)))
+
+# A later revision's sources are a patched copy of rtl/ and tb/ in
+# build/REVISION/tree, made by the revision's own rules (eco/REVISION).
+ifneq ($(REVISION),base)
+$(REVISION_DIR)/tree/rtl/% $(REVISION_DIR)/tree/tb/%: $(REVISION_DIR)/tree/applied ;
+endif
 LANE_SDC ?= $(PROJECT_ROOT)/constraints/sge_lane.func.sdc
 LANE_NETLIST := $(LANE_DIR)/synth/sge_lane.v
 

@@ -11,14 +11,14 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 
 # Layouts and views of each revision
-# The coalesce flow keeps the base layout's folders under build/coalesce.
-base_LANE_RESULTS := $(LANE_RESULTS)
-base_LANE_VIEWS := $(LANE_VIEWS)
-base_TOP_RESULTS := $(TOP_RESULTS)
-base_TOP_VIEWS := $(TOP_DIR)/views
+# A later revision keeps the base layout's folders under build/REVISION.
+base_LANE_RESULTS := $(BASE_LANE_RESULTS)
+base_LANE_VIEWS := $(BASE_LANE_DIR)/abstract
+base_TOP_RESULTS := $(BASE_TOP_RESULTS)
+base_TOP_VIEWS := $(BASE_TOP_DIR)/views
 
 COALESCE_DIR ?= $(BUILD_DIR)/coalesce
-COALESCE_VARIANT ?= base
+COALESCE_VARIANT ?= coalesce
 coalesce_LANE_RESULTS := $(COALESCE_DIR)/sge_lane/results/asap7/sge_lane/$(COALESCE_VARIANT)
 coalesce_LANE_VIEWS := $(COALESCE_DIR)/sge_lane/abstract
 coalesce_TOP_RESULTS := $(COALESCE_DIR)/sge_top/results/asap7/sge_top/$(COALESCE_VARIANT)

@@ -167,56 +167,7 @@ $(TOP_SCAN_DIR)/passed: $(TOP_SCAN_NETLIST) $(SCAN_NETLIST) $(TOP_SCAN_CHAINS) $
 	grep "^chain" $(TOP_SCAN_DIR)/shift.log
 	touch $@
 
-# Hand-off views of the top
-# The same script writes the top's Liberty for each corner, with the lanes' view
-# of that corner inside, and its abstract LEF.
-TOP_VIEWS := $(TOP_DIR)/views
-top_view = VIEW_DESIGN=sge_top VIEW_CORNER=$(1) VIEW_DIR=$(TOP_VIEWS) \
-	VIEW_LAYOUT=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
-	VIEW_CLOCK_TREE=1 VIEW_SDC=$(TOP_SDC) SDC_NO_DRIVER=1 PLATFORM_DIR=$(PLATFORM_DIR) \
-	VIEW_BLOCK_LEFS=$(LANE_VIEWS)/sge_lane.lef VIEW_BLOCK_LIBS=$(LANE_VIEWS)/sge_lane_$(1).lib \
-	$(OPENROAD_EXE) -threads $(TOOL_THREADS) -exit $(VIEW_SCRIPT) \
-	> $(TOP_VIEWS)/view_$(1).log 2>&1 || { tail -n 30 $(TOP_VIEWS)/view_$(1).log; exit 1; }
-
-$(TOP_VIEWS)/sge_top.lef $(TOP_VIEWS)/sge_top_SS.lib &: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(VIEW_SCRIPT) $(LANE_VIEW_FILES)
-	mkdir -p $(TOP_VIEWS)
-	$(call top_view,SS)
-
-$(TOP_VIEWS)/sge_top_TT.lib: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(VIEW_SCRIPT) $(LANE_VIEW_FILES)
-	mkdir -p $(TOP_VIEWS)
-	$(call top_view,TT)
-
-$(TOP_VIEWS)/sge_top_FF.lib: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(VIEW_SCRIPT) $(LANE_VIEW_FILES)
-	mkdir -p $(TOP_VIEWS)
-	$(call top_view,FF)
-
-TOP_VIEW_FILES := $(TOP_VIEWS)/sge_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/sge_top_$(corner).lib)
-
-# Hand-off to chip integration
-# The top's merged GDS, its LEF and Liberty, and for timing at chip level both
-# levels' routed netlists, SPEF and constraints, with a manifest of checksums.
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-HANDOFF_FILES := $(TOP_RESULTS)/6_final.gds $(TOP_VIEW_FILES) \
-	$(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-	$(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef $(LANE_VIEW_FILES) \
-	$(PROJECT_ROOT)/constraints/sge_top.func.sdc $(PROJECT_ROOT)/constraints/sge_top.shift.sdc \
-	$(PROJECT_ROOT)/constraints/sge_lane.func.sdc $(PROJECT_ROOT)/constraints/sge_lane.shift.sdc
-
-$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/top $(HANDOFF_DIR)/lane
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/top/sge_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/top/sge_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/top/sge_top.spef
-	cp $(TOP_VIEW_FILES) $(HANDOFF_DIR)/top/
-	cp $(PROJECT_ROOT)/constraints/sge_top.func.sdc $(PROJECT_ROOT)/constraints/sge_top.shift.sdc $(HANDOFF_DIR)/top/
-	cp $(LANE_RESULTS)/6_final.v $(HANDOFF_DIR)/lane/sge_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF_DIR)/lane/sge_lane.spef
-	cp $(LANE_VIEW_FILES) $(HANDOFF_DIR)/lane/
-	cp $(PROJECT_ROOT)/constraints/sge_lane.func.sdc $(PROJECT_ROOT)/constraints/sge_lane.shift.sdc $(HANDOFF_DIR)/lane/
-	cd $(HANDOFF_DIR) && find top lane -type f | sort | xargs sha256sum > MANIFEST
-
-.PHONY: lane-views top-synth top-floorplan top-place top-image top-cts top-route top-final top-scan top-views handoff top-clean
+.PHONY: lane-views top-synth top-floorplan top-place top-image top-cts top-route top-final top-scan top-clean
 lane-views: $(LANE_VIEW_FILES)
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -226,8 +177,6 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
 top-scan: $(TOP_SCAN_DIR)/passed
-top-views: $(TOP_VIEW_FILES)
-handoff: $(HANDOFF_DIR)/MANIFEST
 
 top-clean:
 	rm -rf $(TOP_DIR)
