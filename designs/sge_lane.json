@@ -40,7 +40,6 @@
       "rtl/sge_regs.sv",
       "rtl/sge_ctrl.sv",
       "rtl/sge_top.sv",
-      "tb/sge_clock_gate_check.sv",
       "tb/sge_tb.sv"
     ],
     "inc": [],

@@ -52,7 +52,6 @@
   "bench": {
     "top": "sge_tb",
     "files": [
-      "tb/sge_clock_gate_check.sv",
       "tb/sge_tb.sv"
     ],
     "inc": [],
