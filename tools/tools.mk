@@ -69,3 +69,5 @@ tools-present:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
 		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+include $(TOOLS_DIR)/mutants.mk

@@ -1,0 +1,15 @@
+# Own tests of the sign-off's surviving mutants
+
+MUTANT_CHECKS = $(PYTHON) $(TOOLS_DIR)/mutant_checks.py
+MUTANT_PROOF_BUDGET ?= 600
+
+# The counter wrap, clock gate and APB reset runs on the design, then each killed mutant
+mutant-tests:
+	$(MUTANT_CHECKS) simulate --out $(BUILD_DIR)/mutant-tests --threads $(TOOL_THREADS)
+
+# Mutants that the sign-off found no test for, against the design in functional mode
+mutant-proofs:
+	$(MUTANT_CHECKS) prove --out $(BUILD_DIR)/mutant-proofs --threads $(TOOL_THREADS) \
+		--budget $(MUTANT_PROOF_BUDGET)
+
+.PHONY: mutant-tests mutant-proofs
