@@ -196,10 +196,11 @@ def write_job(path, golden, candidate, boxes, top, scope, mode, hints, budget, t
     ]
     if len(scope["clocks"]) > 1:
         lines += ["control_rule: off", "crossings: best_effort"]
-    # Registers without a reset (the read address, the hold register) may start
-    # anywhere, as after any reset, so the claim holds from every reset.
+    # Registers that no reset sets (the read address, the hold register) may take
+    # any value after the reset.
+    lines += [f"reset: {mapping(scope['reset'])}", "reset_cycles: 4"]
     if mode != "replace":
-        lines += [f"reset: {mapping(scope['reset'])}", "reset_cycles: 4", "unset_registers: chosen_after_reset"]
+        lines.append("unset_registers: chosen_after_reset")
     if scope["constants"]:
         lines.append(f"constants: {mapping(scope['constants'])}")
     if hints:
@@ -227,7 +228,7 @@ def prove_one(name, args):
         sources = [os.path.join(base, path) for path in scope["files"]]
         status, _ = run(["gatesyn", "ref", "--top", top, "--threads", str(args.threads),
                          "-o", os.path.join(inputs, f"{label}.v"),
-                         "--findings", os.path.join(inputs, f"{label}.findings")] + sources,
+                         "--findings", os.path.join(inputs, f"{label}.findings")] + liberty + sources,
                         os.path.join(work, f"ref_{label}.log"))
         if status != 0:
             return "error", f"reference of the {label} failed", 0.0
