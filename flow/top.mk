@@ -100,7 +100,7 @@ TOP_HOOKS := $(addprefix $(TOP_SCRIPTS)/,pins.tcl lanes.tcl post_floorplan.tcl s
 	$(if $(REVISION_SUFFIX),$(TOP_SCRIPTS)/base_pins.tcl $(TOP_SCRIPTS)/base_post_pdn.tcl \
 		$(PROJECT_ROOT)/flow/scripts/base_floorplan.tcl)
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEW_FILES)
 	$(TOP_FLOW) do-yosys
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_DIR)/floorplan.mk $(LANE_VIEW_FILES) $(TOP_HOOKS)
