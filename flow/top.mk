@@ -154,6 +154,9 @@ TOP_SCAN_NETLIST ?= $(TOP_RESULTS)/6_final.v
 TOP_SCAN_CHAINS ?= $(TOP_REPORTS)/3_scan_chains.rpt
 TOP_SCAN_BENCH := $(addprefix $(PROJECT_ROOT)/scripts/,scan_shift_macros.sv scan_shift_check.sv scan_shift_top_tb.sv)
 
+# The placement writes the chain lengths beside its database.
+$(TOP_REPORTS)/3_scan_chains.rpt: $(TOP_RESULTS)/3_place.odb ;
+
 $(TOP_SCAN_DIR)/passed: $(TOP_SCAN_NETLIST) $(SCAN_NETLIST) $(TOP_SCAN_CHAINS) $(SCAN_DIR)/cells.f $(TOP_SCAN_BENCH)
 	rm -f $@
 	mkdir -p $(TOP_SCAN_DIR)
