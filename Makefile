@@ -96,7 +96,9 @@ signoff-lane: tools-present lane-final lane-scan lane-views
 signoff-top: signoff-lane top-final
 	$(call signoff_level,sge_top$(REVISION_SUFFIX))
 
-signoff-revision: signoff-top top-scan reset-xcheck flat-timing
+# The own checks read the routed layouts, so they follow the top's sign-off.
+signoff-revision: signoff-top reset-xcheck
+	$(MAKE) --no-print-directory top-scan flat-timing
 	$(MAKE) --no-print-directory check-targets TARGETS_STAGE=6_final
 
 signoff:
