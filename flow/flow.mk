@@ -104,7 +104,8 @@ endif
 
 # Placement flow
 # Each stage leaves its database in LANE_RESULTS, and the next one starts from it.
-LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own steps run one at a time, also under make -j.
+LANE_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/sge_lane/config.mk \
 	WORK_HOME=$(LANE_DIR) \
 	LANE_BUILD=$(LANE_DIR) \

@@ -81,7 +81,7 @@ $(TOP_DIR)/floorplan.mk: $(LANE_VIEWS)/sge_lane.lef $(PROJECT_ROOT)/rtl/sge_pkg.
 endif
 
 # Placement flow
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/sge_top/config.mk \
 	WORK_HOME=$(TOP_DIR) \
 	TOP_BUILD=$(TOP_DIR) \
