@@ -49,6 +49,7 @@ class Phase:
     change: Control = None
     reset: int = NO_RESET
     reset_at: int = 0
+    fresh: bool = False  # counters start from a core reset before the phase
 
 
 # Segment builders
@@ -79,6 +80,7 @@ class Style:
     zero_runs: float = 0.0
     wide_deltas: bool = False
     noise: bool = False  # random spare header bits, filler items and payload tdest
+    values: tuple = ()  # RUN values drawn from this set, when given
 
 
 def delta_segment(rng, column, row_start, rows, style):
@@ -88,6 +90,10 @@ def delta_segment(rng, column, row_start, rows, style):
 
 
 def run_segment(rng, column, row_start, lengths, style):
+    if style.values:
+        values = [rng.choice(style.values) for _ in lengths]
+        return finish(rng, valued_segment(column, row_start, values, lengths,
+                                          base=rng.getrandbits(32)), style)
     deltas = [random_delta(rng, style.wide_deltas) for _ in lengths]
     beats = []
     for value_beat, length_beat in zip(pack(deltas, rng, style.noise),
@@ -95,6 +101,15 @@ def run_segment(rng, column, row_start, lengths, style):
         beats += [value_beat, length_beat]
     return finish(rng, Segment(column, rng.getrandbits(32), row_start, len(lengths), RUN,
                                False, beats), style)
+
+
+def valued_segment(column, row_start, values, lengths, last=False, base=0):
+    """RUN segment whose runs take the given values."""
+    deltas = [(b - a) & WORD_MASK for a, b in zip([base] + list(values), values)]
+    beats = []
+    for value_beat, length_beat in zip(pack(deltas), pack(list(lengths))):
+        beats += [value_beat, length_beat]
+    return Segment(column, base, row_start, len(values), RUN, last, beats)
 
 
 def finish(rng, segment, style):
@@ -650,6 +665,192 @@ RUNS = {
 }
 
 
+# Coalesce revision
+
+SMALL_VALUES = (0x11, 0x22, 0x33)
+WRAP_VALUES = (0, 0xFFFF_FFFF, 7, 0x8000_0000)
+
+
+def scenario_batch(values, lengths, ranges, columns=None, delta_rows=None):
+    """One batch in which every column holds the same RUN segment over rows from 0."""
+    columns = range(LANES) if columns is None else columns
+    segments = [valued_segment(c, 0, values, lengths, last=True, base=c) for c in columns]
+    return segments, words_for(ranges)
+
+
+def directed_scenarios():
+    eights = list(range(1, 9))
+    return [
+        # first-record exception, one run cut twice
+        ([5], [10], [(0, 2), (4, 6)]),
+        # equal value at the first-record exception, from a different run
+        ([5, 5, 6], [2, 2, 2], [(0, 6)]),
+        # equal values across an unselected run and across a zero-length run
+        ([1, 5, 7, 5], [2, 3, 3, 3], [(0, 5), (8, 11)]),
+        ([1, 5, 9, 5], [2, 3, 0, 3], [(0, 8)]),
+        # right after a full beat of 8 records, directly and across an unselected run
+        ([100] + eights + [8, 9], [2] * 11, [(0, 22)]),
+        ([100] + eights + [50, 8, 9], [2] * 12, [(0, 18), (20, 24)]),
+        # runs that all equal the previous record, whole and in pieces
+        ([5, 5, 5, 5], [3, 2, 4, 1], [(0, 10)]),
+        ([5] * 6, [4] * 6, [(1, 3), (5, 9), (10, 11), (14, 24)]),
+        # a full later beat that closes at the end of its segment
+        ([9] + eights, [1] * 9, [(0, 9)]),
+        ([9] + eights + [8], [1] * 10, [(0, 10)]),
+        ([9] + eights + list(range(11, 19)), [1] * 17, [(0, 17)]),
+        # values that wrap
+        ([0xFFFF_FFFF, 0, 0, 0xFFFF_FFFF, 0xFFFF_FFFF], [3, 1, 1, 2, 2], [(0, 9)]),
+    ]
+
+
+def scenario_phase(scenarios):
+    segments = []
+    words = []
+    for values, lengths, ranges in scenarios:
+        batch, batch_words = scenario_batch(values, lengths, ranges)
+        segments += batch
+        words += batch_words
+    return segments, words
+
+
+def across_segments():
+    """Two segments a column in one batch, the second starting on the first's last value."""
+    segments = []
+    for column in range(LANES):
+        segments.append(valued_segment(column, 0, [3, 5], [2, 2]))
+        segments.append(valued_segment(column, 4, [5, 5, 4], [2, 2, 2], last=True))
+    return segments, words_for([(0, 10)])
+
+
+def case_coalesce_directed():
+    phases = []
+
+    # Runs (5, 4 rows) and (6, 4 rows) under [0, 4), the batch end held back
+    segment = valued_segment(0, 0, [5, 6], [4, 4], last=True)
+    words = [Word(0, 4), Word(0, 0, last=True)]
+    phases.append(Phase(Control(0x01, 1), [segment], words, sel_ahead=1, fresh=True))
+
+    # Every scenario in run form, then in dense form
+    segments, words = scenario_phase(directed_scenarios())
+    more, more_words = across_segments()
+    phases.append(Phase(Control(ALL_LANES, 1), segments + more, words + more_words, fresh=True))
+    phases.append(Phase(Control(ALL_LANES, 0), segments + more, words + more_words))
+
+    # DELTA segments of equal values stay dense in run form
+    rows = [Segment(column, 7, 0, 24, DELTA, True, pack([0] * 24)) for column in range(LANES)]
+    phases.append(Phase(Control(ALL_LANES, 1), rows, words_for([(0, 5), (9, 24)])))
+
+    # Form change, then mask changes, each at a batch boundary. Columns that the
+    # mask opens to lead the batch before it, so they are dropped while it is old.
+    picked = directed_scenarios()
+    for control, change in ((Control(ALL_LANES, 0), Control(ALL_LANES, 1)),
+                            (Control(ALL_LANES, 1), Control(0x2D & ALL_LANES, 1)),
+                            (Control(0x2D & ALL_LANES, 1), Control(ALL_LANES, 0))):
+        first, first_words = scenario_phase([picked[4]])
+        rest, rest_words = scenario_phase([picked[7], picked[2], picked[10]])
+        first.sort(key=lambda segment: control.mask >> segment.column & 1)
+        phases.append(Phase(control, first + rest, first_words + rest_words,
+                            sel_ahead=len(first_words), change=change))
+    return phases
+
+
+def coalesce_style(values, **more):
+    settings = dict(delta_share=0.25, delta_rows=(1, 64), runs=(1, 40), run_length=(1, 12),
+                    zero_runs=0.1, noise=True)
+    settings.update(more)
+    return Style(values=values, **settings)
+
+
+def case_coalesce_random():
+    rng = random.Random(202)
+    phases = []
+    segments, words = random_batches(rng, list(range(LANES)), 5, coalesce_style(SMALL_VALUES))
+    phases.append(Phase(Control(ALL_LANES, 1), segments, words, fresh=True))
+
+    mask = 0xB5 & ALL_LANES
+    enabled = [c for c in range(LANES) if mask >> c & 1]
+    disabled = [c for c in range(LANES) if not mask >> c & 1]
+    segments, words = random_batches(rng, enabled, 5, coalesce_style((0x40, 0x41)),
+                                     drop_columns=disabled)
+    phases.append(Phase(Control(mask, 1), segments, words, fresh=True))
+
+    # Long runs under many short ranges, so runs are cut into many pieces
+    style = coalesce_style(WRAP_VALUES, delta_share=0.1, runs=(4, 16), run_length=(8, 40))
+    segments = []
+    words = []
+    for _ in range(3):
+        spans = contiguous(0, [rng.randint(100, 300) for _ in range(2)])
+        segments += stripe_batch(rng, list(range(LANES)), spans, style, interleave=True)
+        words += words_for(pick_ranges(rng, 0, span_end(spans), (1, 6), (0, 5)))
+    phases.append(Phase(Control(ALL_LANES, 1), segments, words, fresh=True))
+    return phases
+
+
+def case_coalesce_resets():
+    rng = random.Random(203)
+    style = coalesce_style(SMALL_VALUES, delta_share=0.3, delta_rows=(8, 64), runs=(8, 24),
+                           run_length=(1, 20), zero_runs=0.05, noise=False)
+    columns = list(range(LANES))
+    phases = []
+
+    def traffic(batches, length, gap):
+        segments = []
+        words = []
+        for _ in range(batches):
+            spans = contiguous(0, [300, 300])
+            segments += stripe_batch(rng, columns, spans, style)
+            words += words_for(pick_ranges(rng, 0, 600, length, gap))
+        return segments, words
+
+    segments, words = traffic(3, (5, 60), (1, 30))
+    phases.append(Phase(Control(ALL_LANES, 1), segments, words, check=PREFIX,
+                        reset=CORE_RESET, reset_at=beat_count(segments) // 2))
+    segments, words = traffic(2, (5, 60), (1, 30))
+    phases.append(Phase(Control(ALL_LANES, 1), segments, words))
+
+    # Few ranges, so the whole selection is taken before the APB reset
+    segments, words = traffic(3, (20, 80), (40, 100))
+    phases.append(Phase(Control(ALL_LANES, 1), segments, words, reset=APB_RESET,
+                        reset_at=beat_count(segments) // 4))
+    segments, words = traffic(2, (5, 60), (1, 30))
+    phases.append(Phase(Control(ALL_LANES, 1), segments, words))
+    return phases
+
+
+def case_coalesce_wrap():
+    rng = random.Random(204)
+    style = coalesce_style(SMALL_VALUES, delta_share=0.0, runs=(8, 24), run_length=(2, 20),
+                           zero_runs=0.0, noise=False)
+    segments = stripe_batch(rng, list(range(LANES)), contiguous(0, [200, 200]), style)
+    words = words_for(pick_ranges(rng, 0, 400, (5, 40), (1, 10)))
+    return [Phase(Control(ALL_LANES, 1), segments, words, fresh=True)]
+
+
+def case_coalesce_workload():
+    rng = random.Random(205)
+    style = coalesce_style((0x100, 0x200, 0x300, 0x400), delta_share=0.0, runs=(12, 40),
+                           run_length=(4, 24), zero_runs=0.0, noise=False)
+    segments = []
+    words = []
+    for _ in range(2):
+        spans = contiguous(0, [700] * 4)
+        segments += stripe_batch(rng, range(LANES), spans, style)
+        words += words_for(pick_ranges(rng, 0, span_end(spans), (40, 400), (1, 6)))
+    return [Phase(Control(ALL_LANES, 1), segments, words)]
+
+
+COALESCE_RUNS = {
+    "coalesce_directed": case_coalesce_directed,
+    "coalesce_random": case_coalesce_random,
+    "coalesce_resets": case_coalesce_resets,
+    "coalesce_wrap": case_coalesce_wrap,
+    "coalesce_workload": case_coalesce_workload,
+}
+
+# The coalesce revision's expected output of the runs above, beside their own inputs
+COALESCE_BASE = "coalesce_base"
+
+
 # Files
 
 def beat_count(segments):
@@ -703,7 +904,7 @@ def exp_lines(outputs):
     return lines
 
 
-def cfg_lines(phase, counters):
+def cfg_lines(phase, counters, coalesce=False):
     values = [phase.control.mask, phase.control.runform]
     for lane in range(LANES):
         values += [counters.segments[lane], counters.intersections[lane],
@@ -712,6 +913,8 @@ def cfg_lines(phase, counters):
     change = phase.change or phase.control
     values += [phase.check, phase.sel_ahead, int(phase.change is not None),
                change.mask, change.runform, phase.reset, phase.reset_at]
+    if coalesce:
+        values += counters.merges
     lines = [f"00{value & WORD_MASK:08x}" for value in values]
     lines.append("80" + "0" * 8)
     return lines
@@ -734,21 +937,22 @@ def check_phase(name, number, phase):
         assert phase.sel_ahead <= 60, (name, number, phase.sel_ahead)
 
 
-def write_run(name, phases, folder):
+def write_run(name, phases, folder, coalesce=False, inputs=True):
     totals = Counters.zero(LANES)
     summary = []
     for number, phase in enumerate(phases):
         check_phase(name, number, phase)
         change = (change_batch(phase), phase.change) if phase.change else None
-        result = run_model(phase.segments, phase.words, phase.control, LANES, change)
+        result = run_model(phase.segments, phase.words, phase.control, LANES, change, coalesce)
 
         # Counters read as registers: a core reset clears them, nothing else does
+        if phase.fresh:
+            totals = Counters.zero(LANES)
         totals = totals.plus(result.counters)
-        files = {
-            "seg.hex": seg_lines(phase.segments),
-            "sel.hex": sel_lines(phase.words),
-            "cfg.hex": cfg_lines(phase, totals),
-        }
+        files = {"cfg.hex": cfg_lines(phase, totals, coalesce)}
+        if inputs:
+            files["seg.hex"] = seg_lines(phase.segments)
+            files["sel.hex"] = sel_lines(phase.words)
         for lane in range(LANES):
             files[f"exp{lane}.hex"] = exp_lines(result.outputs[lane])
         target = folder / name / f"p{number}"
@@ -766,10 +970,14 @@ def write_run(name, phases, folder):
 
 
 def generate(folder, verbose=False):
+    lines = []
     for name, make in RUNS.items():
-        for line in write_run(name, make(), folder):
-            if verbose:
-                print(line)
+        lines += write_run(name, make(), folder)
+        lines += write_run(name, make(), folder / COALESCE_BASE, coalesce=True, inputs=False)
+    for name, make in COALESCE_RUNS.items():
+        lines += write_run(name, make(), folder, coalesce=True)
+    if verbose:
+        print("\n".join(lines))
 
 
 def generated_files(folder):

@@ -1,7 +1,7 @@
 """Reference model of Rivanna-SGE at its ports."""
 
 from collections import deque
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 from typing import NamedTuple
 
 WORD_MASK = 0xFFFF_FFFF
@@ -64,10 +64,11 @@ class Counters:
     batches: list
     drops: int = 0
     sel_errors: int = 0
+    merges: list = field(default_factory=list)
 
     @classmethod
     def zero(cls, lanes):
-        return cls([0] * lanes, [0] * lanes, [0] * lanes, [0] * lanes)
+        return cls([0] * lanes, [0] * lanes, [0] * lanes, [0] * lanes, merges=[0] * lanes)
 
     def plus(self, other):
         def add(a, b):
@@ -80,6 +81,7 @@ class Counters:
             add(self.batches, other.batches),
             (self.drops + other.drops) & WORD_MASK,
             (self.sel_errors + other.sel_errors) & WORD_MASK,
+            add(self.merges, other.merges),
         )
 
 
@@ -200,12 +202,30 @@ def intersect(run, range_, runform, encoding):
     return [run.value_at(row) for row in range(first, last + 1)]
 
 
-def merge_lane(lane, segments, ranges, control_of):
+def coalesce_records(records):
+    """Merge each record into the previous one of equal value, except into the first.
+
+    The first record leaves alone in the segment's first beat, so merging
+    starts with the second. Returns the records and the number of merges.
+    """
+    merged = []
+    merges = 0
+    for record in records:
+        if len(merged) >= 2 and merged[-1].value == record.value:
+            merged[-1] = Record(record.value, merged[-1].count + record.count)
+            merges += 1
+        else:
+            merged.append(record)
+    return merged, merges
+
+
+def merge_lane(lane, segments, ranges, control_of, coalesce=False):
     """Walk one lane's segments against its range queue."""
     queue = deque(ranges)
     outputs = []
     intersections = 0
     errors = 0
+    merges = 0
 
     def head():
         if not queue:
@@ -253,18 +273,22 @@ def merge_lane(lane, segments, ranges, control_of):
                 raise ModelError(
                     f"lane {lane} pairs segment batch {batch} with range batch {current.batch}")
 
+        if coalesce and segment.encoding == RUN and runform:
+            entries, merged = coalesce_records(entries)
+            merges += merged
         if entries:
             outputs.append(SegmentOutput(index, entries))
-    return outputs, intersections, errors
+    return outputs, intersections, errors, merges
 
 
 # Whole engine
 
-def run_model(segments, words, control, lanes=8, change=None):
+def run_model(segments, words, control, lanes=8, change=None, coalesce=False):
     """Expected outputs and counters of one phase.
 
     change, when given, is (batch, Control): the control values that apply
     from that batch on, as a pending change does at a batch boundary.
+    coalesce selects the coalesce revision, which merges run records.
     """
     def control_of(batch):
         if change is not None and batch >= change[0]:
@@ -293,10 +317,11 @@ def run_model(segments, words, control, lanes=8, change=None):
 
     outputs = []
     for lane in range(lanes):
-        lane_outputs, intersections, errors = merge_lane(
-            lane, lane_segments[lane], queues[lane], control_of)
+        lane_outputs, intersections, errors, merges = merge_lane(
+            lane, lane_segments[lane], queues[lane], control_of, coalesce)
         outputs.append(lane_outputs)
         counters.intersections[lane] = intersections
         counters.errors[lane] = errors
+        counters.merges[lane] = merges
         counters.batches[lane] = sum(entry.batch_end for entry in queues[lane])
     return Result(outputs, counters)

@@ -1,11 +1,13 @@
 """Hand-worked examples for the reference model."""
 
+from itertools import groupby
+
 import pytest
 
 import gen_cases
 from sge_model import (
-    DELTA, ROW_LIMIT, RUN, Control, ModelError, Record, Segment, Word, decode_segment,
-    run_model,
+    DELTA, ROW_LIMIT, RUN, WORD_MASK, Control, ModelError, Record, Segment, Word,
+    decode_segment, run_model,
 )
 
 ALL_LANES = Control(0xFF)
@@ -298,3 +300,134 @@ def test_generated_cases_match_row_sets(name):
         outputs, intersections = row_set_outcome(phase, lanes, change)
         assert [[(o.index, o.entries) for o in lane] for lane in result.outputs] == outputs
         assert result.counters.intersections == intersections
+
+
+# Coalescing
+
+def run_values(values, lengths):
+    """Value and length beats of a RUN segment whose runs take the given values."""
+    deltas = [(b - a) & WORD_MASK for a, b in zip([0] + values, values)]
+    beats = []
+    for first in range(0, len(values), 8):
+        beats += [beat(*deltas[first:first + 8]), beat(*lengths[first:first + 8])]
+    return beats
+
+
+def coalesced(segments, words, mask=0x01, runform=1, change=None):
+    return run_model(segments, words, Control(mask, runform), coalesce=True, change=change)
+
+
+def test_first_record_exception():
+    # one run of value 5 over rows 0 to 9, ranges [0, 2) and [4, 6)
+    segment = runs(0, 0, 1, run_values([5], [10]))
+    result = coalesced([segment], [Word(0, 2), Word(2, 2, last=True)])
+    assert output_of(result, 0) == [(0, [Record(5, 2), Record(5, 2)])]
+    assert result.counters.merges[0] == 0
+    assert result.counters.intersections[0] == 2
+
+
+def test_pieces_of_one_run_merge_after_the_first_record():
+    segment = runs(0, 0, 1, run_values([5], [10]))
+    result = coalesced([segment], [Word(0, 2), Word(2, 2), Word(1, 2, last=True)])
+    assert output_of(result, 0) == [(0, [Record(5, 2), Record(5, 4)])]
+    assert result.counters.merges[0] == 1
+
+
+def test_first_beat_of_two_values_ends_alone():
+    # runs (5, 4 rows) and (6, 4 rows) under [0, 4): one record, whatever the batch end's timing
+    segment = runs(0, 0, 2, run_values([5, 6], [4, 4]))
+    result = coalesced([segment], [Word(0, 4), Word(0, 0, last=True)])
+    assert output_of(result, 0) == [(0, [Record(5, 4)])]
+    assert result.counters.merges[0] == 0
+
+
+def test_equal_values_across_an_unselected_run():
+    segment = runs(0, 0, 4, run_values([1, 5, 7, 5], [2, 3, 3, 3]))
+    result = coalesced([segment], [Word(0, 5), Word(3, 3, last=True)])
+    assert output_of(result, 0) == [(0, [Record(1, 2), Record(5, 6)])]
+    assert result.counters.merges[0] == 1
+
+
+def test_equal_values_across_a_zero_length_run():
+    segment = runs(0, 0, 4, run_values([1, 5, 9, 5], [2, 3, 0, 3]))
+    result = coalesced([segment], [Word(0, 8, last=True)])
+    assert output_of(result, 0) == [(0, [Record(1, 2), Record(5, 6)])]
+    assert result.counters.merges[0] == 1
+
+
+def test_merge_into_the_last_record_of_a_full_beat():
+    values = [100, 1, 2, 3, 4, 5, 6, 7, 8, 8, 9]
+    segment = runs(0, 0, len(values), run_values(values, [2] * len(values)))
+    result = coalesced([segment], [Word(0, 22, last=True)])
+    expected = [Record(100, 2)] + [Record(v, 2) for v in range(1, 8)]
+    expected += [Record(8, 4), Record(9, 2)]
+    assert output_of(result, 0) == [(0, expected)]
+    assert result.counters.merges[0] == 1
+
+
+def test_no_merge_across_segments():
+    first = runs(0, 0, 2, run_values([3, 5], [2, 2]), last=False)
+    second = runs(0, 4, 2, run_values([5, 5], [2, 2]))
+    result = coalesced([first, second], [Word(0, 8, last=True)])
+    assert output_of(result, 0) == [(0, [Record(3, 2), Record(5, 2)]),
+                                    (1, [Record(5, 2), Record(5, 2)])]
+    assert result.counters.merges[0] == 0
+
+
+def test_dense_output_never_merges():
+    segment = runs(0, 0, 3, run_values([1, 4, 4], [1, 2, 1]))
+    result = coalesced([segment], [Word(0, 4, last=True)], runform=0)
+    assert output_of(result, 0) == [(0, [1, 4, 4, 4])]
+    assert result.counters.merges[0] == 0
+
+    rows = delta(0, 0, 4, [beat(7, 0, 0, 0)])
+    result = coalesced([rows], [Word(0, 4, last=True)], runform=1)
+    assert output_of(result, 0) == [(0, [7, 7, 7, 7])]
+    assert result.counters.merges[0] == 0
+
+
+def test_form_change_at_a_batch_boundary():
+    values = [2, 6, 6, 6]
+    first = runs(0, 0, 4, run_values(values, [1] * 4))
+    second = runs(0, 0, 4, run_values(values, [1] * 4))
+    words = [Word(0, 4, last=True), Word(0, 4, last=True)]
+    result = coalesced([first, second], words, runform=0, change=(1, Control(0x01, 1)))
+    assert output_of(result, 0) == [(0, [2, 6, 6, 6]), (1, [Record(2, 1), Record(6, 3)])]
+    assert result.counters.merges[0] == 2
+
+
+def test_base_revision_is_unchanged():
+    segment = runs(0, 0, 1, run_values([5], [10]))
+    words = [Word(0, 2), Word(2, 2), Word(1, 2, last=True)]
+    result = run_model([segment], words, Control(0x01, 1))
+    assert output_of(result, 0) == [(0, [Record(5, 2), Record(5, 2), Record(5, 2)])]
+    assert result.counters.merges[0] == 0
+
+
+def regroup(entries):
+    """Coalescing as a grouping: the first record alone, then equal neighbours joined."""
+    if not entries or not isinstance(entries[0], Record):
+        return entries
+    rest = [Record(value, sum(r.count for r in group))
+            for value, group in groupby(entries[1:], key=lambda r: r.value)]
+    return entries[:1] + rest
+
+
+ALL_RUNS = {**gen_cases.RUNS, **gen_cases.COALESCE_RUNS}
+
+
+@pytest.mark.parametrize("name", sorted(ALL_RUNS))
+def test_coalesced_cases_match_row_sets(name):
+    lanes = gen_cases.LANES
+    for phase in ALL_RUNS[name]():
+        change = (gen_cases.change_batch(phase), phase.change) if phase.change else None
+        result = run_model(phase.segments, phase.words, phase.control, lanes, change,
+                           coalesce=True)
+        outputs, intersections = row_set_outcome(phase, lanes, change)
+        merged = [[(index, regroup(entries)) for index, entries in lane] for lane in outputs]
+        assert [[(o.index, o.entries) for o in lane] for lane in result.outputs] == merged
+        assert result.counters.intersections == intersections
+        records = [sum(len(e) for _, e in lane if e and isinstance(e[0], Record))
+                   for lane in outputs]
+        kept = [sum(len(e) for _, e in lane if e and isinstance(e[0], Record)) for lane in merged]
+        assert result.counters.merges == [a - b for a, b in zip(records, kept)]
