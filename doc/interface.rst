@@ -248,7 +248,7 @@ Offset                    Name       Type Reset        Fields
 ``0x000``                 CTRL       RW   0            [0] ENABLE, [1] RUNFORM
 ``0x004``                 LANE_MASK  RW   all ones     [N_LANES-1:0] lane enables
 ``0x008``                 STATUS     RO   (core)       See below
-``0x00C``                 REVISION   RO   0x00000100   Revision of the RTL
+``0x00C``                 REVISION   RO   0x00000100   Revision of the RTL (base)
 ``0x010``                 DROPS      RO   0 (core)     Segments dropped for their tdest
 ``0x014``                 SEL_ERRORS RO   0 (core)     Selection words that overran a batch
 ``0x100 + 0x20 L + 4 k``  lane L k   RO   0 (core)     Counter k of lane L, table below
@@ -280,6 +280,9 @@ k   Name          Counts
 4   CLASHES       Cycles in which the payload reader waited on a bank write
 5   BATCHES       Batch-end entries the lane received
 === ============= ====================================================
+
+In the base revision ``k`` = 6 and 7 are unmapped. The coalesce revision
+adds ``MERGES`` as ``k`` = 6 (see `Coalesce revision`_).
 
 Control changes
 ---------------
@@ -359,6 +362,96 @@ Core counter read in a core reset ``apb_pslverr``, ``apb_prdata`` = 0
 Segment for a disabled lane       Dropped through its ``seg_tlast``, ``DROPS``
 ================================= ===============================================
 
+Coalesce revision
+-----------------
+
+The coalesce revision merges adjacent run records of equal value. It changes
+the run form of RUN segments and adds one counter a lane. Dense output, DELTA
+segments, every port and every other register behave as in the base revision.
+
+Run records
+~~~~~~~~~~~
+
+Take the surviving intersections of one RUN segment in run form, in row
+order, as records ``r0``, ``r1`` and so on, each ``{value, count}`` as in the
+base revision. Record ``r0`` leaves alone in the segment's first beat. Each
+later intersection whose value equals the value of the record before it
+adds its rows to that record's count, unless that record is ``r0``, and counts
+once in the lane's ``MERGES``. Otherwise it starts a new record.
+
+Only the 32-bit values are compared. Pieces of one run that several ranges
+cut merge, and so do different runs of equal value, also across a run that
+no range selects and across a run of length 0. Records never merge across
+segments. Merging depends on the data alone, so two passes of the same
+traffic give the same records whatever the stalls.
+
+Examples, on rows from 0 in run form:
+
+============================== ====================== ==================== ======
+Runs (value, rows)             Ranges                 Records              MERGES
+============================== ====================== ==================== ======
+(5, 10)                        [0, 2), [4, 6)         {5, 2} {5, 2}        0
+(5, 10)                        [0, 2), [4, 6), [7, 9) {5, 2} {5, 4}        1
+(5, 2), (5, 2), (6, 2)         [0, 6)                 {5, 2} {5, 2} {6, 2} 0
+(1, 2), (5, 3), (7, 3), (5, 3) [0, 5), [8, 11)        {1, 2} {5, 6}        1
+(1, 2), (5, 3), (9, 0), (5, 3) [0, 8)                 {1, 2} {5, 6}        1
+(5, 3), (5, 2), (5, 4), (5, 1) [0, 10)                {5, 3} {5, 7}        2
+============================== ====================== ==================== ======
+
+The first three rows show the first-record exception. The first beat must
+leave one cycle after its first entry to keep the first-beat latency within
+18 cycles, and at that time the lane cannot know whether the next
+intersection has the same value. So ``r0`` never grows, and the host can see
+two records of equal value at the start of a segment.
+
+Beats
+~~~~~
+
+A segment's first beat carries exactly ``r0`` (``tkeep`` with 8 bytes set).
+Every later beat carries 8 records, except the segment's last beat with
+records, which carries 1 to 8. A beat that holds 8 records stays open while
+intersections merge into its last record, and leaves when an intersection
+of another value follows or when the segment's output ends. A record
+therefore never grows after its beat has left.
+
+``out_tlast`` follows the rule of `Output`_: it is on the beat with the last
+record when the lane knows by then that the segment's output has ended, and
+otherwise an empty ``out_tlast`` beat follows. Which of the two a segment
+gets can depend on stalls. For example, runs (5, 4 rows) and (6, 4 rows)
+under the range [0, 4), with the batch end a few cycles after the segment,
+always give the single record {5, 4}. Without stalls it can leave before the
+batch end arrives and an empty ``out_tlast`` beat follows, while with the
+output held back the end can arrive first and the one beat carries
+``out_tlast``. ``OUT_BEATS`` counts the beats actually sent, empty ones
+included.
+
+Registers
+~~~~~~~~~
+
+``REVISION`` reads 0x00000200. Each lane window has 7 counters, ``k`` = 0
+to 6, and ``k`` = 7 (offset 0x1C in the window, 0x11C for lane 0) is
+unmapped and ends with ``apb_pslverr``.
+
+=== ============= ====================================================
+k   Name          Counts
+=== ============= ====================================================
+6   MERGES        Intersections merged into the record before them
+=== ============= ====================================================
+
+``MERGES`` is 32 bits, wraps and is cleared by a core reset, as the other
+lane counters are. The lane gives it on ``sts_sel`` = 6.
+
+Run format for the host
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A host reads ``REVISION`` to learn which format it gets. In the base
+revision each record is one run-range intersection, so neighbouring records
+often share a value. In the coalesce revision neighbouring records of a
+segment differ in value, except the first two, which may be equal. In both
+revisions the records of a segment list the same rows in the same order,
+and adding the counts of neighbouring records of equal value gives the same
+list.
+
 Lane partition ports
 --------------------
 
@@ -386,7 +479,7 @@ Port                 Direction Description
 ``out_keep[63:0]``   out       Output byte enables
 ``out_last``         out       Last beat of a segment
 ``out_runform``      out       Beat holds run records
-``sts_sel[2:0]``     in        Counter select
+``sts_sel[2:0]``     in        Counter select, ``k`` of the lane's window
 ``sts_data[31:0]``   out       Selected counter, valid 3 cycles after a change
 ``sts_idle``         out       The lane holds no work
 ``cfg_runform``      in        Output form of RUN segments
