@@ -725,10 +725,13 @@ def across_segments():
 def case_coalesce_directed():
     phases = []
 
-    # Runs (5, 4 rows) and (6, 4 rows) under [0, 4), the batch end held back
+    # Runs (5, 4 rows) and (6, 4 rows) under [0, 4), the batch end held back. A batch of
+    # dense rows goes first, so that with out_tready low the lane's output path is full.
+    fillers = [Segment(0, 64 * k, 64 * k, 64, DELTA, k == 5, pack(list(range(64))))
+               for k in range(6)]
     segment = valued_segment(0, 0, [5, 6], [4, 4], last=True)
-    words = [Word(0, 4), Word(0, 0, last=True)]
-    phases.append(Phase(Control(0x01, 1), [segment], words, sel_ahead=1, fresh=True))
+    words = [Word(0, 384, last=True), Word(0, 4), Word(0, 0, last=True)]
+    phases.append(Phase(Control(0x01, 1), fillers + [segment], words, sel_ahead=2, fresh=True))
 
     # Every scenario in run form, then in dense form
     segments, words = scenario_phase(directed_scenarios())
@@ -828,11 +831,11 @@ def case_coalesce_wrap():
 
 def case_coalesce_workload():
     rng = random.Random(205)
-    style = coalesce_style((0x100, 0x200, 0x300, 0x400), delta_share=0.0, runs=(12, 40),
-                           run_length=(4, 24), zero_runs=0.0, noise=False)
+    style = coalesce_style((0x100, 0x200, 0x300, 0x400), delta_share=0.2, delta_rows=(32, 64),
+                           runs=(12, 40), run_length=(4, 24), zero_runs=0.0, noise=False)
     segments = []
     words = []
-    for _ in range(2):
+    for _ in range(3):
         spans = contiguous(0, [700] * 4)
         segments += stripe_batch(rng, range(LANES), spans, style)
         words += words_for(pick_ranges(rng, 0, span_end(spans), (40, 400), (1, 6)))
