@@ -786,6 +786,17 @@ def case_coalesce_random():
         segments += stripe_batch(rng, list(range(LANES)), spans, style, interleave=True)
         words += words_for(pick_ranges(rng, 0, span_end(spans), (1, 6), (0, 5)))
     phases.append(Phase(Control(ALL_LANES, 1), segments, words, fresh=True))
+
+    # Long runs of two values under long ranges, so merged records grow to hundreds of rows
+    style = coalesce_style((5, 6), delta_share=0.0, runs=(8, 24), run_length=(20, 60),
+                           zero_runs=0.05)
+    segments = []
+    words = []
+    for _ in range(2):
+        spans = contiguous(0, [rng.randint(400, 800) for _ in range(2)])
+        segments += stripe_batch(rng, list(range(LANES)), spans, style, interleave=True)
+        words += words_for(pick_ranges(rng, 0, span_end(spans), (20, 200), (0, 3)))
+    phases.append(Phase(Control(ALL_LANES, 1), segments, words, fresh=True))
     return phases
 
 
