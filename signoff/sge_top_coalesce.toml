@@ -8,6 +8,10 @@ gds = "build/coalesce/sge_top/results/asap7/sge_top/coalesce/6_final.gds"
 
 # The final RTL drop keeps the base top's outline and pins, so that chip
 # integration takes either revision without a change.
+# Power comes from a run-form workload, so that the coalescing logic toggles
+[power]
+workload = "test=coalesce_workload"
+
 [frozen]
 start = "build/sge_top/results/asap7/sge_top/base/6_final.def"
 keep = ["pins", "pin_order", "outline"]
