@@ -189,20 +189,24 @@ def check_utilization(args, sizes, report):
     macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in macros)
     free_area = core_area - macro_area
 
-    masters = netlist_masters(args.lane_netlist)
-    unknown = sorted(m for m in masters if m not in sizes or scan_twin(m) not in sizes)
-    if unknown:
-        raise Unreadable(f"{args.lane_netlist}: no LEF size for {', '.join(unknown[:5])}")
-    synthesized = 0.0
-    scanned = 0.0
-    flops = 0
-    for master, count in masters.items():
-        if is_block(master, sizes):
-            continue
-        twin = scan_twin(master)
-        flops += count if twin != master else 0
-        synthesized += count * sizes[master][0] * sizes[master][1]
-        scanned += count * sizes[twin][0] * sizes[twin][1]
+    def netlist_area(path):
+        masters = netlist_masters(path)
+        unknown = sorted(m for m in masters if m not in sizes or scan_twin(m) not in sizes)
+        if unknown:
+            raise Unreadable(f"{path}: no LEF size for {', '.join(unknown[:5])}")
+        synthesized = 0.0
+        scanned = 0.0
+        flops = 0
+        for master, count in masters.items():
+            if is_block(master, sizes):
+                continue
+            twin = scan_twin(master)
+            flops += count if twin != master else 0
+            synthesized += count * sizes[master][0] * sizes[master][1]
+            scanned += count * sizes[twin][0] * sizes[twin][1]
+        return synthesized, scanned, flops
+
+    synthesized, scanned, flops = netlist_area(args.lane_netlist)
     placed = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in standard_cells(lane, sizes))
 
     report.figure("lane core", f"{core_area:.1f} um2 less {len(macros)} macros of {macro_area:.1f} um2 "
@@ -217,6 +221,14 @@ def check_utilization(args, sizes, report):
                   f"{figures['scan']:.1f}% ({scanned:.1f} um2, {flops} flops swapped, the outline's basis)")
     report.figure("lane utilization, as placed", f"{100 * placed / free_area:.1f}% ({placed:.1f} um2)")
     value = figures[args.utilization_basis]
+
+    # A later revision keeps the base outline, so its utilization is reported beside the base's
+    if args.base_lane_netlist:
+        base_scanned = netlist_area(args.base_lane_netlist)[1]
+        report.figure("lane utilization against the base revision",
+                      f"{value:.1f}% of the {args.utilization_basis} netlist, base "
+                      f"{100 * base_scanned / free_area:.1f}% in the same outline, not judged")
+        return
     low, high = UTILIZATION - UTILIZATION_TOLERANCE, UTILIZATION + UTILIZATION_TOLERANCE
     report.check("lane utilization", low <= value <= high,
                  f"{value:.1f}% of the {args.utilization_basis} netlist, "
@@ -342,6 +354,8 @@ def main():
                              "else from the lane's DEF")
     parser.add_argument("--lane-master", default="sge_lane")
     parser.add_argument("--utilization-basis", choices=("synthesized", "scan"), default="scan")
+    parser.add_argument("--base-lane-netlist",
+                        help="for a later revision in the base outline: the base lane's synthesized netlist")
     args = parser.parse_args()
 
     report = Report()

@@ -43,6 +43,7 @@ check-targets:
 		--lane-signoff $(LANE_SIGNOFF_DIR) \
 		--top-signoff $(TOP_SIGNOFF_DIR) \
 		--package rtl/sge_pkg.sv \
+		$(if $(REVISION_SUFFIX),--base-lane-netlist $(BASE_LANE_RESULTS)/1_2_yosys.v) \
 		--lef $(CELL_LEFS) $(wildcard $(LANE_VIEWS)/sge_lane.lef)
 
 # Flat timing across the hierarchy

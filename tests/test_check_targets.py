@@ -141,6 +141,14 @@ def test_outline_rounded_a_row_up_fails_utilization(inputs):
     assert "FAIL lane utilization: 50.0% of the scan netlist, target 51.0% within 50.5 to 51.5%" in result.stdout
 
 
+def test_later_revision_is_reported_beside_the_base(inputs):
+    (inputs / "base.v").write_text(lane_netlist())
+    (inputs / "lane.v").write_text(lane_netlist(inverters=209))
+    result = run_checker(inputs, "--base-lane-netlist", str(inputs / "base.v"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "lane utilization against the base revision: 55.0% of the scan netlist, base 51.0%" in result.stdout
+
+
 def test_scan_basis_is_checked_on_request(inputs):
     (inputs / "lane.v").write_text(lane_netlist(inverters=210))
     result = run_checker(inputs, "--utilization-basis", "scan")
