@@ -63,6 +63,14 @@ check-floorplan: $(LANE_RESULTS)/3_place.def
 		      $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 		      $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
+# The routed top against the plan, and a later revision's lanes against the base floorplan
+N_LANES := $(shell sed -n 's/.*localparam *int *N_LANES *= *\([0-9]*\).*/\1/p' rtl/sge_pkg.sv)
+
+check-floorplan-top: $(TOP_RESULTS)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py --level top --lanes $(N_LANES) --def $< --config flow/sge_top/config.mk \
+		$(if $(REVISION_SUFFIX),--base-def $(BASE_TOP_RESULTS)/6_final.def) \
+		--lef $(CELL_LEFS) $(LANE_VIEWS)/sge_lane.lef
+
 # The README's picture: the placed lane at 0.2 um a pixel, in 16 colours
 runs/img/sge_lane_place.png: $(LANE_RESULTS)/3_place.def flow/scripts/image.tcl
 	mkdir -p $(@D)
@@ -98,7 +106,7 @@ signoff-top: signoff-lane top-final
 
 # The own checks read the routed layouts, so they follow the top's sign-off.
 signoff-revision: signoff-top reset-xcheck
-	$(MAKE) --no-print-directory top-scan flat-timing
+	$(MAKE) --no-print-directory top-scan flat-timing check-floorplan-top
 	$(MAKE) --no-print-directory check-targets TARGETS_STAGE=6_final
 
 signoff:
@@ -109,4 +117,4 @@ signoff:
 
 ci: tools-present test reset-xcheck mutant-tests bench lane-place lane-prove early-lane top-synth early-top check-floorplan
 
-.PHONY: help cases test bench readme-picture signoff signoff-revision signoff-lane signoff-top lane-gp early-lane early-top check-floorplan ci
+.PHONY: help cases test bench readme-picture signoff signoff-revision signoff-lane signoff-top lane-gp early-lane early-top check-floorplan check-floorplan-top ci

@@ -227,6 +227,15 @@ def check_top(design, sizes, config, lanes, report):
     report.check(flow_setting(config, "MAX_ROUTING_LAYER") == "M7", "top routes to M7")
 
 
+def check_against_base(design, base, report):
+    lanes = {name: c["place"] for name, c in design["components"].items() if c["master"] == "sge_lane"}
+    base_lanes = {name: c["place"] for name, c in base["components"].items() if c["master"] == "sge_lane"}
+    report.check(set(lanes) == set(base_lanes), f"the same {len(base_lanes)} lanes as the base floorplan")
+    for name in sorted(set(lanes) & set(base_lanes)):
+        report.check(lanes[name] == base_lanes[name],
+                     f"lane {name} at {lanes[name]} as in the base floorplan ({base_lanes[name]})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=("lane", "top"), required=True)
@@ -234,6 +243,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True, help="the level's flow config.mk")
     parser.add_argument("--lanes", type=int, default=8)
+    parser.add_argument("--base-def", help="for a later revision: the base revision's top DEF")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -246,6 +256,8 @@ def main():
         check_lane(design, sizes, config, report)
     else:
         check_top(design, sizes, config, args.lanes, report)
+        if args.base_def:
+            check_against_base(design, read_def(args.base_def), report)
 
     print("\n".join(report.lines))
     passed = sum(line.startswith("PASS") for line in report.lines)

@@ -69,3 +69,35 @@ def test_unmirrored_west_bank_fails(tmp_path):
     result = run_checker(tmp_path, lane_def(bank_west_orient="N"))
     assert result.returncode == 1
     assert "FAIL macro u_bank0 faces the centre" in result.stdout
+
+
+def top_def(east_x=41000):
+    lanes = [(1000, 21000, "N"), (1000, 0, "FS"), (east_x, 21000, "N"), (east_x, 0, "FS")]
+    lines = [f"- g_lane\\[{index}\\].u_lane sge_lane + FIXED ( {x} {y} ) {orient} ;"
+             for index, (x, y, orient) in enumerate(lanes)]
+    return "\n".join(["VERSION 5.8 ;", "DESIGN sge_top ;", "UNITS DISTANCE MICRONS 1000 ;",
+                      "DIEAREA ( 0 0 ) ( 82000 41000 ) ;", f"COMPONENTS {len(lines)} ;", *lines,
+                      "END COMPONENTS", "PINS 0 ;", "END PINS", "END DESIGN", ""])
+
+
+def run_top_checker(tmp_path, text, base):
+    (tmp_path / "cells.lef").write_text("MACRO sge_lane\n  CLASS BLOCK ;\n  SIZE 30.0 BY 20.0 ;\nEND sge_lane\n")
+    (tmp_path / "top.def").write_text(text)
+    (tmp_path / "base.def").write_text(base)
+    (tmp_path / "config.mk").write_text("export MAX_ROUTING_LAYER = M7\n")
+    return subprocess.run([sys.executable, str(CHECKER), "--level", "top", "--lanes", "4",
+                           "--def", str(tmp_path / "top.def"), "--base-def", str(tmp_path / "base.def"),
+                           "--lef", str(tmp_path / "cells.lef"), "--config", str(tmp_path / "config.mk")],
+                          capture_output=True, text=True)
+
+
+def test_top_with_lanes_as_the_base_passes(tmp_path):
+    result = run_top_checker(tmp_path, top_def(), top_def())
+    assert result.returncode == 0, result.stdout
+    assert "PASS lane g_lane\\[2\\].u_lane at (41.0, 21.0, 'N') as in the base floorplan" in result.stdout
+
+
+def test_top_with_a_moved_lane_fails(tmp_path):
+    result = run_top_checker(tmp_path, top_def(east_x=41432), top_def())
+    assert result.returncode == 1
+    assert "FAIL lane g_lane\\[2\\].u_lane at (41.432, 21.0, 'N') as in the base floorplan" in result.stdout
