@@ -37,7 +37,10 @@ LANE_RTL := $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c \
 # A later revision's sources are a patched copy of rtl/ and tb/ in
 # build/REVISION/tree, made by the revision's own rules (eco/REVISION).
 ifneq ($(REVISION),base)
-$(REVISION_DIR)/tree/rtl/% $(REVISION_DIR)/tree/tb/%: $(REVISION_DIR)/tree/applied ;
+# The files keep their own dates, so a tree made again with the same content
+# rebuilds nothing.
+$(REVISION_DIR)/tree/rtl/% $(REVISION_DIR)/tree/tb/%: $(REVISION_DIR)/tree/applied
+	@test -e $@
 endif
 LANE_SDC ?= $(PROJECT_ROOT)/constraints/sge_lane.func.sdc
 LANE_NETLIST := $(LANE_DIR)/synth/sge_lane.v
