@@ -16,6 +16,7 @@ help:
 	@echo "make cases        regenerate the testbench cases from the reference model"
 	@echo "make test         model tests, case check, floorplan checker test"
 	@echo "make bench        testbench, coverage and mutants on the RTL through the sign-off command"
+	@echo "make bench-coalesce  the coalesce revision's testbench and coverage on its patched RTL"
 	@echo "make lane-place   lane partition through placement"
 	@echo "make top-place    top level through placement, lanes as blocks"
 	@echo "make reset-xcheck  four-state check that no control output is unknown after reset"
@@ -42,6 +43,11 @@ test: $(VENV)/bin/pytest
 bench:
 	$(SIGNOFF) run signoff/sge_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top-function
 	$(SIGNOFF) run signoff/sge_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lane-function
+
+# The coalesce revision's bench and coverage on its patched RTL
+bench-coalesce: coalesce-tree
+	$(SIGNOFF) run signoff/sge_top_coalesce.toml --only lock,design,bench,coverage --out $(CI_DIR)/top-coalesce-function
+	$(SIGNOFF) run signoff/sge_lane_coalesce.toml --only lock,design,bench,coverage --out $(CI_DIR)/lane-coalesce-function
 
 # Lane through global placement, its equivalence and the early sign-off checks
 LANE_GP := $(LANE_RESULTS)/3_3_place_gp.odb
@@ -115,6 +121,6 @@ signoff:
 	done
 	$(MAKE) --no-print-directory handoff REVISIONS="$(REVISIONS)"
 
-ci: tools-present test reset-xcheck mutant-tests bench lane-place lane-prove early-lane top-synth early-top check-floorplan
+ci: tools-present test reset-xcheck mutant-tests bench bench-coalesce lane-place lane-prove early-lane top-synth early-top check-floorplan
 
-.PHONY: help cases test bench readme-picture signoff signoff-revision signoff-lane signoff-top lane-gp early-lane early-top check-floorplan check-floorplan-top ci
+.PHONY: help cases test bench bench-coalesce readme-picture signoff signoff-revision signoff-lane signoff-top lane-gp early-lane early-top check-floorplan check-floorplan-top ci

@@ -4,7 +4,7 @@ ifndef TOP_DIR
 include $(dir $(lastword $(MAKEFILE_LIST)))top.mk
 endif
 
-REVISIONS ?= base
+REVISIONS ?= base coalesce
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(BUILD_DIR)/handoff-work
 HANDOFF_MODES := func shift
