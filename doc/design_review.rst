@@ -7,8 +7,15 @@ through it and recomputed its budgets, and each row below is a fault shown
 with its failing case. Cases R1 to R12 come from that review and S1 to S5
 from a second review of the plan. Cases T1 to T4 were found later, while the
 plan was written out in full, and cases L1 to L3 by the testbench and the
-first top placement once the RTL existed. Every case was accepted, and the
-plan, the Interface specification or the RTL now carries the fix.
+first top placement once the RTL existed. Cases M1 to M6 are faults of
+method found after the base revision was signed off, in how the outline was
+derived and how our own checks and records judged the design. Cases C1 to C9
+come from the review of the coalesce revision's change, which got the same
+review as the plan: C1 to C5 were found while its tests were planned, and C6
+to C9 by reviewers who had no part in the change and had only the
+requirements, the plan's section Revisions and the Interface specification.
+Every case was accepted, and the plan, the Interface specification, the RTL or the scripts
+now carry the fix.
 
 The last column names what covers each case. A bench run that is named
 alone passes on the RTL, and a run ID refers to the run records. Where the
@@ -130,7 +137,7 @@ as in the plan's section Verification.
      - Medium
      - With 6 lanes of 100 x 90 um the top is 1.4:1, not 2:1.
      - The lane's aspect ratio is chosen with ``N_LANES``. The lane is now
-       149.0 x 92.9 um and the top 477.4 x 241.9 um (1.97:1).
+       146.9 x 92.9 um and the top 470.9 x 241.9 um (1.95:1).
      - r05, floorplan checker, channels script
    * - S1
      - High
@@ -264,3 +271,149 @@ as in the plan's section Verification.
        wait in the port's two-beat input buffer with ``seg_tready`` low
        behind it, and go on under the new values once the change applies.
      - Bench run random, which fails until it checks the new wording
+   * - M1
+     - Medium
+     - The lane's outline was derived for 51% and its height and width were
+       then both rounded up, to 149.040 x 92.880 um, which is 49.9%. The
+       targets script accepted anything within 2 points, so the outline
+       missed the plan's 51% with every check passing.
+     - The height keeps its 2.16 um step and the width is solved for 51% at
+       that height on its 0.432 um step: 146.880 x 92.880 um, 50.97%. The
+       outline script stops beyond half a point, and the targets script
+       judges 51% within half a point.
+     - Targets test of a 50.0% lane; targets script on the r10 layout
+       (fails, 49.9%); r13
+   * - M2
+     - Medium
+     - Flat timing printed the top's port paths as not judged, and read
+       them at -17.2 ps at SS (r10), because it counted the port budgets
+       from the mean clock arrival of every register, lanes included, where
+       the top's sign-off counts from the top's own registers.
+     - Flat timing holds the lanes' clock pins while it reads the
+       constraints, so the budgets count from the top's registers, and it
+       judges setup and hold from inputs and to outputs at SS and FF.
+     - Flat timing tests (an input and an output budget that miss); r13
+   * - M3
+     - Low
+     - The README compared logic cells with the specification's "about
+       206,000 cells as placed", which hid 37% of growth in buffers.
+     - The README gives cells as placed against 206,000, with logic cells
+       beside, and lists the difference as a miss. The plan's section
+       Budgets says where the buffers go.
+     - r11 (buffer classes), r13
+   * - M4
+     - Low
+     - With six lanes the design holds 24 SRAM macros, where the
+       specification's count of 32 assumes eight, and the README did not say
+       so.
+     - The README's targets table gives 24 against 32, with the trial
+       synthesis that chose six lanes.
+     - r03
+   * - M5
+     - Medium
+     - Seven mutants survived the bench (r09), five claimed equivalent at the
+       ports on simulation alone and two reachable only past a counter's
+       2^25 or 2^31.
+     - Own runs preset the long counters near their wrap and read them over
+       APB, and a check bound to every clock gate holds that it passes the
+       clock while ``scan_en`` or ``test_mode`` is high. The sign-off's bench
+       refuses a bind into the design and already holds its twelve runs, so
+       these run as ``make mutant-tests``. They kill three of the seven; the
+       other four stay listed as unproven.
+     - ``make mutant-tests`` (r12)
+   * - M6
+     - Low
+     - Lane-to-top setup read 13 ps better through the lane's views than
+       flat (r10, 37 ps in r09).
+     - Not reproduced: on the layout kept from r10 the two agree within
+       0.7 ps on every boundary group at SS and FF, the worst path compared
+       arc by arc. The earlier figures came from different layouts.
+     - Flat timing against the top timed with views, r13
+   * - C1
+     - Medium
+     - The planned stall comparison fails on correct RTL. A RUN segment in
+       run form with runs (5, 4 rows) and (6, 4 rows), range [0, 4) queued
+       and the batch end 5 cycles later, gives two beats without stalls (the
+       first without ``out_tlast``, then an empty ``out_tlast`` beat) and
+       one beat with ``out_tlast`` when ``out_tready`` is held low.
+     - The two plays are compared on records and segment ends per column,
+       where ``out_tlast`` on a beat and an empty ``out_tlast`` beat after it
+       are the same end, and ``OUT_BEATS`` is checked against the beats
+       taken in each play. The Interface specification gives this example.
+     - Coalesce bench runs ``coalesce_random`` and ``coalesce_directed``
+       (the case itself), r14
+   * - C2
+     - High
+     - ``MERGES`` cannot be read: the top's decode accepts 6 lane counters,
+       so a read at 0x118 ends with ``apb_pslverr``, which the bench
+       requires. Both revisions return the same ``REVISION``.
+     - The coalesce revision decodes 7 lane counters, reads ``REVISION`` as
+       0x00000200, and moves the unmapped-address test to ``k`` = 7 (0x11C).
+       The Interface specification gives its register map.
+     - Coalesce bench run errors; a copy with counter 7 mapped fails it;
+       coalesce top sign-off, r14
+   * - C3
+     - Medium
+     - Random values are random 32-bit words, so no planned run has two
+       different runs of equal value. An RTL that merges only pieces of one
+       run and never compares values would pass.
+     - Directed cases with equal values across an unselected run and a
+       zero-length run, right after a full beat of 8 records and at the
+       first-record exception, and the coalesce random phases draw values
+       from a small set.
+     - ``coalesce_directed``, ``coalesce_random``; a copy that merges only
+       pieces of one run fails 5 runs
+   * - C4
+     - Medium
+     - Under the first-record exception one run (value 5, rows 0 to 9) with
+       ranges [0, 2) and [4, 6) gives {5, 2}, {5, 2} and ``MERGES`` 0, which
+       the host could take for a fault.
+     - The exception stays, because the 18-cycle first-beat latency needs
+       it. The Interface specification states it, with examples, in the
+       record rule and in the run format for the host.
+     - ``coalesce_directed``; a copy that merges into the first record
+       fails 9 runs
+   * - C5
+     - Medium
+     - The workload run is dense only, so the coalescing logic is idle in
+       the activity that gives power and IR drop.
+     - The coalesce revision takes its power from ``coalesce_workload``,
+       sustained run-form traffic with a fifth of DELTA segments, and the
+       plan describes the base workload as it is.
+     - Coalesce sign-off, power and IR, r14
+   * - C6
+     - Medium
+     - The existing run-form cases already hold 93 merges (batches, errors,
+       mask and random), so a coalesce bench checked against the base
+       expected files fails correct RTL, for example lane 0, segment 28 of
+       random p1, where {0x852B2C34, 9} and {0x852B2C34, 12} become one
+       record of 21 rows.
+     - The model's coalescing mode gives every existing run its own expected
+       files for the coalesce revision, with a ``MERGES`` word for each lane.
+     - Coalesce bench, every run
+   * - C7
+     - Medium
+     - The rule overrides the Interface specification's "a beat closes when
+       it is full" only in the plan. Runs of one row with values 1 to 9 and
+       then 9 again give {9, 1} {9, 1} or {9, 2} by the two texts.
+     - The Interface specification's coalesce section gives the run-form
+       beat rule: a beat of 8 records stays open while its last record
+       grows.
+     - ``coalesce_directed`` (equal value right after a full beat)
+   * - C8
+     - Low
+     - "Adds its rows" and what ``MERGES`` counts can each be read two ways:
+       the intersection's rows or the run's, and every joining intersection
+       or only a different run.
+     - The plan and the Interface specification speak of intersections: an
+       intersection adds its own rows, and ``MERGES`` counts intersections
+       merged into the record before them, within a segment.
+     - Model tests; coalesce bench against the model
+   * - C9
+     - Low
+     - A run-form workload for power cannot also carry the output-rate
+       figure, because run form packs up to 8 records a beat and the traffic
+       is then bound by the input (about 557 beats per 1,000 cycles).
+     - The dense workload run keeps ``FIGURE out_beats_per_kcycle``, and the
+       run-form workload is a run of its own without a figure.
+     - Coalesce bench run list

@@ -2,34 +2,56 @@ Rivanna-SGE integration notes
 =============================
 
 The block is delivered as one hard macro, ``sge_top``, with the six lanes
-inside it. ``make handoff`` collects its views in ``build/handoff`` after
-``make signoff`` has passed, with a manifest of SHA-256 checksums. The
-figures below come from the signed-off layout (r10).
+inside it. It comes in two revisions, ``base`` and ``coalesce``, which share
+the outline, the pins, the supply pins, the clocks and the port budgets, so
+either drops into the same place in the chip. ``make handoff`` collects the
+views of each revision after ``make signoff`` has passed.
 
-Deliverables
-------------
+Choosing a revision
+-------------------
 
-================================== ===========================================
-File                               Contents
-================================== ===========================================
-``top/sge_top.gds``                Merged layout, lanes included
-``top/sge_top.lef``                Abstract: outline, pins, supply pins on M9,
-                                   obstructions on M1 to M9
-``top/sge_top_SS.lib`` (TT, FF)    Timing views, one corner each
-``top/sge_top.v``                  Routed netlist of the top, lanes as
-                                   instances
-``top/sge_top.spef``               Parasitics of the top's own wires
-``top/sge_top.func.sdc`` (shift)   Constraints of both modes
-``lane/sge_lane.*``                The same for the lane, for flat timing
-================================== ===========================================
+The two revisions differ only in the run form of the output and in one
+register. In ``coalesce`` neighbouring run records of equal value within a
+segment are merged (except the segment's first record), each lane counts the
+merges in ``MERGES`` (lane counter 6), and ``REVISION`` reads 0x00000200
+instead of 0x00000100. Dense output, every port, every other register and
+the first-beat latency are the same. The Interface specification, section
+Coalesce revision, gives the record rule and the run format for the host.
+Take ``coalesce`` once the host query engine accepts the merged run format,
+and ``base`` until then. A host can tell the two apart by ``REVISION``.
+
+================================ ============================ ===========================
+Item                             base                         coalesce
+================================ ============================ ===========================
+Outline, pins, supply pins       Frozen at RTL freeze         Identical, checked by the
+                                                              sign-off's frozen check
+Lane places in the top           As in the plan               Identical, checked against
+                                                              the base floorplan
+Clocks, budgets, constraints     As below                     Identical files
+Run records                      One per intersection         Equal neighbours merged
+``REVISION``                     0x00000100                   0x00000200
+Lane counter 6 (``MERGES``)      Unmapped                     Merges of the lane
+================================ ============================ ===========================
+
+Timing across the boundary
+--------------------------
 
 A flat timing run reads both netlists, links ``sge_top``, and reads the
 lane's SPEF once for each lane instance with ``-path``. Each Liberty view was
 written in a session with only its own corner loaded, from constraints
 without an input driving cell, so the arcs hold no driver delay on ``clk``.
-The top's sign-off times the lanes by their views. Flat timing agreed with it
-on the lane boundary to within 13 ps (lane-to-top setup at SS, +74.1 ps flat
-against +87.3 ps), and flat timing is the reference for those paths.
+The top's sign-off times the lanes by their views. On the layout kept from
+r10, the top timed with the views and flat timing agreed on every lane
+boundary group within 0.7 ps at SS and FF, the worst lane-to-top path
+compared arc by arc. The 13 ps and 37 ps reported in r10 and r09 came from
+different layouts and were not reproduced. Flat timing is the reference for
+those paths, and it judges the top's port paths too, with budgets counted
+from the top's own registers as the sign-off counts them.
+
+Each lane's clock pin is driven through two BUFx2 cells that the top's flow
+inserts after its clock tree, so the lanes are clocked two buffer delays after
+the top's registers. This moves the lanes' outputs later at the gather's entry
+registers, for hold, and is part of the top's netlist and SPEF.
 
 Hand-off sets
 -------------
@@ -77,7 +99,7 @@ the reason for each stays in the project's constraints.
 Outline and pins
 ----------------
 
-The die is 477.360 x 241.920 um and the core is inset by 0.864 um in x and
+The die is 470.880 x 241.920 um and the core is inset by 0.864 um in x and
 1.080 um in y. The segment input sits at the west end of the spine on M4,
 the output stream at its east end on M4, the selection port at the north edge
 of the channel between the first and second lane columns on M5, and the APB,

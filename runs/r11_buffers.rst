@@ -117,14 +117,39 @@ r10's +18.6 and +10.8 ps. Slew fails at SS on 7 pins::
     PASS  slack        45 of 45 items passed, 203 s
 
 So the noise repair also covered a few nets whose routed slew came out
-over the estimate, and B can't land as it stands. The next trial is B
-with a larger slew margin in the top's repairs (``SLEW_MARGIN``, now 10%).
-That buys back those few nets with some tens of buffers, not thousands.
+over the estimate, and B can't land as it stands. A larger slew margin
+would likely buy those nets back with some tens of buffers, but we keep the
+noise repair. It buffers the nets into and over the lanes against
+switching neighbours, and the sign-off's timing has no crosstalk in it, so
+nothing would show what turning it off costs. The 4,952 buffers stay, and
+the plan says why.
+
+Lane clock one buffer later
+---------------------------
+
+The hold class sits on the gather's entry bits behind the lanes' outputs,
+which r10 already moved by clocking each lane two buffers later. We tried a
+third buffer on the top in the 51% outline (the r13 layout's placement,
+through global route at 8 threads). It moved the gather's hold buffers from
+842 to 413, but 114 new ones appeared on the segment data and range
+broadcast into the lanes, and setup at global route fell to +6.7 ps:
+
+=========================== ============ ============
+Top, global route, r13      Two buffers  Three buffers
+=========================== ============ ============
+Setup repair                10,500       10,515
+Slew and load               5,811        5,602
+Hold                        2,196        1,876
+All inserted, ties aside    19,875       19,363
+=========================== ============ ============
+
+A net gain of about 500 cells for 15 ps of the boundary's setup is not
+worth a change to the lanes' clock, so two buffers stay.
 
 Not checked
 -----------
 
-B with a larger slew margin was not run. No other trial was routed in
+B with a larger slew margin was not run, for the reason above. No other trial was routed in
 detail or checked. Nothing was tried that would shorten the spine links
 themselves, such as more register stages or per-net layer ranges that keep
 the links on M4 and M6. The 10 ps hold margin was kept and not tried lower.
