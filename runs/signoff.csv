@@ -2,31 +2,31 @@ name,figure,value
 sge_lane,bench_first_beat_latency_cycles,16
 sge_lane,bench_in_beats_per_kcycle,1000
 sge_lane,bench_out_beats_per_kcycle,1000
-sge_lane,cell_area_um2,5632.15
-sge_lane,core_area_um2,13364.1
-sge_lane,die_area_um2,13842.8
+sge_lane,cell_area_um2,5642.66
+sge_lane,core_area_um2,13168.2
+sge_lane,die_area_um2,13642.2
 sge_lane,excepted_endpoints,0
 sge_lane,exceptions,3
-sge_lane,hold_slack_ns,0.008856
+sge_lane,hold_slack_ns,0.00922
 sge_lane,period_ns,0.943
-sge_lane,power_mw,35.9767
-sge_lane,setup_slack_ns,0.02579
+sge_lane,power_mw,36.0401
+sge_lane,setup_slack_ns,0.025343
 sge_lane,synth_cells,29786
 sge_lane,timed_endpoints,32178
-sge_lane,wire_length_um,249628
+sge_lane,wire_length_um,249702
 sge_top,bench_first_beat_latency_cycles,16
 sge_top,bench_in_beats_per_kcycle,1000
 sge_top,bench_out_beats_per_kcycle,1000
-sge_top,cell_area_um2,6037.29
-sge_top,core_area_um2,114038
-sge_top,die_area_um2,115483
+sge_top,cell_area_um2,5831.24
+sge_top,core_area_um2,112484
+sge_top,die_area_um2,113915
 sge_top,excepted_endpoints,1572
 sge_top,exceptions,19
-sge_top,hold_slack_ns,0.010805
+sge_top,hold_slack_ns,0.009655
 sge_top,max_delays_ns,10.943
 sge_top,period_ns,0.943
-sge_top,power_mw,232.759
-sge_top,setup_slack_ns,0.018635
+sge_top,power_mw,233.325
+sge_top,setup_slack_ns,0.01216
 sge_top,synth_cells,25148
 sge_top,timed_endpoints,31147
-sge_top,wire_length_um,651239
+sge_top,wire_length_um,642461
