@@ -482,10 +482,12 @@ floorplan, so the floorplan script counts every flop at its scan cell's area:
    * - Core at 51% (3,627.2 + 4,863.0 / 0.51)
      - 13,162
 
-The script shapes that core so that the top comes out near 2:1, adds a
-margin of about 1 um for the rings, and rounds the die up to the site and
-track grid. This gives a lane of 149.040 x 92.880 um, 49.9% full after the
-rounding. The first estimate, 2,700 um2 of logic at 24,000 cells, fell well
+The script shapes that core so that the top comes out near 2:1 and adds a
+margin of about 1 um for the rings. The height is rounded up to the next
+2.16 um step (two rows, and the M4 pitch), and the width is then solved for
+51% at that height and rounded to the nearest 0.432 um step (the site and the
+M5 pitch). This gives a lane of 146.880 x 92.880 um, 50.97% full. The script
+stops if the rounding leaves it more than half a point from 51%. The first estimate, 2,700 um2 of logic at 24,000 cells, fell well
 short of the first synthesis (r01) and is no longer used. The outline is
 fixed at RTL freeze.
 
@@ -510,8 +512,9 @@ power mesh and for pin access to the hop registers.
 
 Each lane column takes its lane's width and one 10 um channel, and the height
 is two lanes, the spine and 5 um of edges. The width is
-3 x (149.04 + 10) = 477.1 um and the height 2 x 92.88 + 50 + 5 = 240.8 um,
-which the grid rounds up to a die of 477.4 x 241.9 um (1.97:1, r05).
+3 x (146.88 + 10) = 470.6 um and the height 2 x 92.88 + 50 + 5 = 240.8 um,
+which the grid rounds up to a die of 470.9 x 241.9 um (1.95:1) with
+channels of 10.08 um.
 
 The segment input pins sit at the spine's west end and the output pins at its
 east end. The selection ports sit at the north edge of the centre channel,
@@ -621,6 +624,28 @@ lanes and the top hold about 247,300 cells before clock trees and hold
 buffers, and about 267,700 once the estimated hold buffers are added. The
 floorplan scripts take ``N_LANES`` from ``sge_pkg``.
 
+As routed, the design holds more cells than that, and the count stays well
+above 206,000. The buffers that the flow inserts were counted by class and
+by the nets they split (r11). At the top, three kinds of net take most of
+them:
+
+- The gather's links between lane columns and the segment bus run the
+  length of the spine, 159 um from column to column. Timing-driven
+  placement buffers them every 25 to 30 um, which is about 10,500 setup
+  buffers. Estimating them at M4's resistance did not lower that count.
+- The router's noise repair buffers about 5,000 nets into and over the lanes
+  against switching neighbours. We keep it, because sign-off's timing has no
+  crosstalk in it and nothing else would show what leaving it out costs.
+- Hold buffers sit on the gather's entry bits behind the lanes' outputs.
+  Clocking the lanes two buffers later (r10) took them from about 11,000 to
+  about 2,200. A third buffer saves about 500 more cells but costs 15 ps of
+  the boundary's setup, so we stopped at two.
+
+Each lane places about 10,000 cells more than it synthesizes: about 3,300
+hold buffers (scan links, SRAM inputs and segment inputs) and about 5,300
+setup buffers (payload bank inputs and the delta unit). With eight lanes
+the count would be higher still, which is why ``N_LANES`` is six.
+
 Timing
 ~~~~~~
 
@@ -704,31 +729,64 @@ revisions ship.
 
 ``coalesce`` is kept as a patch in ``eco/coalesce/`` that make applies to a
 copy of the frozen RTL and testbench, so the base RTL never changes. It is
-built by the same scripts into the same lane outline, pins and top floorplan,
-at about 2,000 more cells per lane (near 55% utilization). It has its own
+built by the same scripts into the same lane outline, pins and top floorplan.
+The requirements expect about 2,000 more cells per lane (near 55%
+utilization); the built revision needs fewer (below). It has its own
 sign-off configuration for each level, which includes the same locked limits
 and adds a ``[frozen]`` table that holds pins, pin order and outline to the
 base layout.
 
 Coalescing applies to run form only, and dense output is unchanged. A
-surviving run whose value equals that of the segment's previous record merges
-into it and adds its rows to the record's count. Merging depends on the data
-alone, never on stalls:
+surviving intersection (a run, or the piece of it that a range selects) whose
+value equals that of the segment's previous record merges into it and adds
+its own rows to the record's count. Pieces of one run merge, and so do
+different runs of equal value with unselected or empty runs between them.
+Merging stays within a segment and depends on the data alone, never on
+stalls:
 
 - The first beat of a segment carries exactly its first record, and merging
   starts after it.
-- A later beat closes when it holds 8 records and a surviving run of another
-  value follows, or when the segment's output ends. Its last record therefore
+- A later beat closes when it holds 8 records and an intersection of another
+  value follows, or when the segment's output ends, so in run form a full
+  beat does not close on its own. Its last record therefore
   cannot grow after the beat has left.
 - ``out_tlast`` and the empty last beat follow the section Output of the
   Interface specification.
 
 Each lane counts its merges in a seventh counter, ``MERGES`` (``sts_sel`` =
-6, offset ``0x18`` in the lane's window), so no lane pin changes. The test of
-this rule is planned for the coalesce revision (plan review, case S4). The
-patch extends the random run so that each case runs with and without output
-stalls and must give the same beats, with the records and ``MERGES`` checked
-against the model's coalescing mode.
+6, offset ``0x18`` in the lane's window), so no lane pin changes. The top's
+decode accepts seven lane counters, and ``REVISION`` reads 0x00000200. The
+Interface specification gives the record rule, the first-record exception
+and the register map of the coalesce revision.
+
+The patch adds two 32-bit registers to the trim unit, the value and count of
+the segment's last record, and rewrites that record in place when the next
+one has the same value. The comparison feeds only the registers of the
+packer's first stage, so the merge loop is unchanged. Synthesis gives 30,382
+cells for the coalesce lane, 592 more than base rather than the 2,000 that
+the requirements estimate, and 4,938.1 um2 of standard cells with scan flops,
+51.8% of the frozen outline (base 51.0%).
+
+The coalesce testbench is the base one with a patch (``eco/coalesce``). Its
+expected records come from the model's coalescing mode, for every existing
+run and for these new ones, each given as an extra run in the list of the
+sign-off's bench (a run may play several cases in turn, with a reset between
+them):
+
+- ``coalesce_random``: the random cases with their values drawn from a small
+  set, each played with and without output stalls. The two plays must give
+  the same records and segment ends per column, where ``out_tlast`` on a
+  beat and an empty ``out_tlast`` beat after it are the same end, and
+  ``OUT_BEATS`` must equal the beats taken in each play.
+- ``coalesce_directed``: equal values across an unselected run and a
+  zero-length run, after a full beat of 8 records and at the first-record
+  exception, segments whose runs all equal the previous record, a beat
+  closing at a segment's end, and the two-run case of review C1.
+- ``coalesce_resets``: each reset alone in mid-traffic.
+- ``coalesce_workload``: sustained run-form traffic on every lane, a fifth of
+  it DELTA segments, which gives the revision's power.
+- ``coalesce_wrap``, outside the sign-off's list: ``MERGES`` preset near its
+  wrap and read over APB.
 
 Limits and configuration
 ------------------------
@@ -761,8 +819,8 @@ comes from the workload run.
      - Traffic
      - Shows
    * - workload
-     - Sustained mixed traffic on every lane, both encodings and forms,
-       ``out_tready`` always high
+     - Sustained traffic on every lane, RUN segments of 12 to 40 runs
+       emitted dense, ``out_tready`` always high
      - Output rate, printed as ``FIGURE out_beats_per_kcycle`` (at least
        950), and the activity for power
    * - intake
@@ -870,16 +928,17 @@ stands in the pending list with its figure.
 Status
 ------
 
-The base revision is signed off. A ``make signoff`` from a fresh clone built
-both levels to GDS, and the sign-off command passed at the lane and then at
-the top, in ``func`` and ``shift`` at SS, TT and FF. Every own check in the
-table above passed too (r09). The top was then rebuilt with each lane's
-clock two buffers later, which halved its hold buffers, and passed again
-(r10), the figures below.
+The base revision is signed off in the 51% outline. A ``make signoff`` from
+a fresh clone built both levels to GDS, and the sign-off command passed at
+the lane and then at the top, in ``func`` and ``shift`` at SS, TT and FF,
+with the die-area goals. Every own check in the table above passed too
+(r13). The coalesce revision, built on the base floorplans, passed at both
+levels as well, with its pins and outlines held to the base by the frozen
+check (r14). The figures below are the sign-off's:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 22 13 13 13 13 13 13
 
    * - Level
      - Setup SS
@@ -888,29 +947,42 @@ clock two buffers later, which halved its hold buffers, and passed again
      - Hold SS
      - Hold TT
      - Hold FF
-   * - Lane
-     - +25.8
-     - +133.6
-     - +191.0
-     - +24.2
-     - +15.0
-     - +8.9
-   * - Top
-     - +18.6
-     - +101.3
+   * - Lane, base
+     - +25.3
+     - +132.6
+     - +187.1
+     - +28.0
+     - +16.2
+     - +9.2
+   * - Top, base
+     - +12.2
+     - +97.8
      - +145.3
-     - +30.0
-     - +18.2
-     - +10.8
+     - +29.6
+     - +17.4
+     - +9.7
+   * - Lane, coalesce
+     - +30.3
+     - +141.7
+     - +195.9
+     - +23.2
+     - +14.3
+     - +9.1
+   * - Top, coalesce
+     - +16.0
+     - +104.3
+     - +149.0
+     - +33.3
+     - +21.0
+     - +11.1
 
 Slacks are in ps and come from ``func``. In ``shift`` hold is the same, and
-setup has at least 0.65 ns to spare at the 10 ns shift clock. The testbench
-passes all twelve runs at both levels with 100% line and branch coverage.
-The mutant check catches 28 of 30 mutants in the lane and 26 of 30 at the
-top. Each of the seven that survive was compared port by port over all
-twelve runs, and is either equivalent at the ports in functional mode or
-needs a counter to pass 2^25, which no run within the bench's time can reach
-(r09).
+setup has at least 0.63 ns to spare at the 10 ns shift clock. The base
+testbench passes all twelve runs at both levels with 100% line and branch
+coverage. The mutant check catches 28 of 30 mutants in the lane and 26 of 30
+at the top. Of the seven that survive, three fail our own counter wrap and
+clock gate runs, which the sign-off's bench cannot hold, and four stay
+unproven (r12).
 
 RTL freeze
 ~~~~~~~~~~
@@ -918,8 +990,8 @@ RTL freeze
 The RTL is frozen at the commit of r09. From then on an RTL change needs a
 reason from a report, a review or a failing test. The lane's outline comes
 from 51% utilization of the base netlist, 4,863.0 um2 of standard cells with
-the scan flops counted over a core of 13,364 um2 less 3,627.2 um2 of macros,
-which the site and track grid round to 49.9%. The top follows from the lane:
+the scan flops counted over a core of 13,168.2 um2 less 3,627.2 um2 of
+macros, which gives 50.97%. The top follows from the lane:
 
 .. list-table::
    :header-rows: 1
@@ -931,14 +1003,13 @@ which the site and track grid round to 49.9%. The top follows from the lane:
      - Core (um)
      - Core area (um2)
    * - Lane
-     - 149.040 x 92.880
-     - 13,843
-     - 147.312 x 90.720
-     - 13,364
+     - 146.880 x 92.880
+     - 13,642
+     - 145.152 x 90.720
+     - 13,168
    * - Top
-     - 477.360 x 241.920
-     - 115,483
-     - 475.632 x 239.760
-     - 114,038
+     - 470.880 x 241.920
+     - 113,915
+     - 469.152 x 239.760
+     - 112,485
 
-The coalesce revision has not been built.

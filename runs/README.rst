@@ -5,7 +5,9 @@ Each row is a run that decided something. Slack is at the SS corner with 5%
 OCV and 28 ps of uncertainty, from the flow's own timer (ideal clocks before
 the clock tree). Overflow is global placement's final density overflow. Area
 is standard-cell area without taps and fill. The record of each run is in the
-file of its ID.
+file of its ID. From r13 on, the rows of the coalesce revision follow those
+of base with the same ID, and the coalesce lane is held to the base's pins
+and outline (frozen check) and its top to the base's lane places.
 
 ====== ======= ============== ========== ========== ========= ======== ========= ====== ========== ========================
 ID     Level   Stage reached  WNS (ps)   TNS (ps)   Hold (ps) Overflow DRC count Cells  Area (um2) Commit
@@ -20,4 +22,10 @@ r07    top     sign-off       +18.6      0          +4.7      0        0        
 r08    lane    sign-off pass  +25.8      0          +8.9      0        0         39,332 5,632.2    ``ab79c72``
 r09    top     sign-off pass  +34.2      0          +7.1      0        0         57,408 6,813.5    ``35b606d``
 r10    top     sign-off pass  +18.6      0          +10.8     0        0         47,281 6,037.3    ``39688aa``
+r11    top     global route   +15.2      0          +10.6     n/a      not run   47,281 n/a        buffer classes, r10 top
+r12    both    bench          n/a        n/a        n/a       n/a      n/a       n/a    n/a        mutant tests, 3 of 7 killed
+r13    lane    sign-off pass  +25.3      0          +9.2      0        0         39,241 5,642.7    ``afd2ef5``, 51% outline
+r13    top     sign-off pass  +12.2      0          +9.7      0        0         44,720 5,831.2    ``afd2ef5``, 51% outline
+r14    lane    sign-off pass  +30.3      0          +9.1      0        0         40,277 5,707.0    ``9688230``, coalesce
+r14    top     sign-off pass  +16.0      0          +11.1     0        0         45,024 5,869.1    ``9688230``, coalesce
 ====== ======= ============== ========== ========== ========= ======== ========= ====== ========== ========================
