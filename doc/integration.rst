@@ -112,7 +112,7 @@ Clocks and constraints
 ============ ============ ============ ==========================================
 Clock        Func         Shift        Notes
 ============ ============ ============ ==========================================
-``clk``      943 ps       10 ns        Insertion 421 ps at SS, 251 ps at FF
+``clk``      943 ps       10 ns        Insertion 425 ps at SS, 254 ps at FF (r13)
 ``pclk``     10 ns        10 ns        Asynchronous to ``clk``
 ============ ============ ============ ==========================================
 
@@ -153,5 +153,6 @@ VDD and VSS come in on M9 straps 1.6 um wide at a 5.4 um pitch. The sign-off
 fed each rail from bumps on a 50 um pitch in five rows, VSS 25 um east of
 VDD, each bump a row of points on the M9 straps under its 16 um pad. At the
 workload's 233 mW (36 mW a lane, most of it in the SRAM models) the worst
-static drop is 1.58% on VDD in the top and 0.46% in a lane, 2.04% together
-against 3%. Other bump positions need a new drop analysis.
+static drop is 1.71% on VDD in the top and 0.46% in a lane, 2.17% together
+against 3% (r13). The coalesce revision, at 231 mW from its run-form
+workload, gives the same figures (r14). Other bump positions need a new drop analysis.

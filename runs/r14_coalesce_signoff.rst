@@ -106,6 +106,23 @@ The revision holds 6 x 40,277 + 45,024 = 286,686 cells as placed. Against
 base (r13) the lane places 1,036 cells more, of which synthesis adds 592;
 the top's own logic is unchanged but for the decode of one more counter.
 
+Hand-off
+--------
+
+``make handoff REVISIONS=coalesce`` wrote the coalesce set (26 files and a
+manifest: merged GDS, LEF, Liberty at SS, TT and FF, routed netlist, SPEF
+and 6 constraint files of each level), and r13 wrote the base set with the
+same files. Each of the 12 constraint files of a set read back in a plain
+timing session (``read-sdc: PASS``). The LEF abstracts of the two revisions
+are identical to the byte at both levels, so chip integration sees the same
+outline, pins and obstructions; the constraint files differ only in the
+resolved clock arrivals that each layout's tree gives.
+
+Release runs
+------------
+
+@@RELEASE@@
+
 Not checked
 -----------
 
