@@ -121,7 +121,23 @@ resolved clock arrivals that each layout's tree gives.
 Release runs
 ------------
 
-@@RELEASE@@
+After the recorded runs, ``signoff run --release`` judged the same layouts
+again against the release bars, with each run's main figures held within 2%
+of ``runs/signoff.csv``. The base lane ran in the r13 clone and the coalesce
+lane in the working tree::
+
+    sge_lane           PASS  record       17 of 17 items passed, 0 s
+                       SIGNOFF PASS sge_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    sge_lane_coalesce  PASS  record       17 of 17 items passed, 0 s
+                       SIGNOFF PASS sge_lane_coalesce: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The base top's release run followed in the r13 clone::
+
+    sge_top            PASS  record       18 of 18 items passed, 0 s
+                       SIGNOFF PASS sge_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The coalesce top's release run has not been made: at about 40 minutes a
+run, it did not fit after the other three.
 
 Not checked
 -----------
