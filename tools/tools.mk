@@ -24,6 +24,8 @@ SIMULATE = $(POPPY) sim
 
 # Thread cap for a simulation, $(SIMULATE) $(call simulator_threads,N) ...
 simulator_threads = --threads $(1) --build-threads $(1)
+# A macro definition on the simulator's command line, $(call simulator_define,NAME=VALUE)
+simulator_define = '+define+$(1)'
 # Netlists run with the kit's cell models and without their timing blocks.
 SIMULATE_GATES = $(SIMULATE) -nospecify
 
