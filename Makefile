@@ -121,6 +121,6 @@ signoff:
 	done
 	$(MAKE) --no-print-directory handoff REVISIONS="$(REVISIONS)"
 
-ci: tools-present test reset-xcheck mutant-tests bench bench-coalesce lane-place lane-prove early-lane top-synth early-top check-floorplan
+ci: tools-present test reset-xcheck mutant-tests bench bench-coalesce coalesce-wrap lane-place lane-prove early-lane top-synth early-top check-floorplan
 
 .PHONY: help cases test bench bench-coalesce readme-picture signoff signoff-revision signoff-lane signoff-top lane-gp early-lane early-top check-floorplan check-floorplan-top ci
