@@ -17,6 +17,9 @@ CELL_LIBERTY = [
     "asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz",
     "asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz",
     "asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz",
+    "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+    "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
+    "asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz",
 ]
 MACRO_LIBERTY = ["fakeram7_64x256.lib", "fakeregfile_128x64.lib", "fakeregfile_64x64.lib"]
 MODELS = [
@@ -59,7 +62,7 @@ MUTANTS = {
         "file": "rtl/sge_intake.sv",
         "old": "    if (seg_valid) begin\n      beat <= seg_data;",
         "new": "    if (1'b1) begin\n      beat <= seg_data;",
-        "scope": "sge_lane",
+        "scope": "sge_lane_memories",
     },
     "top_status_word": {
         "draw": "top 5",
@@ -73,7 +76,7 @@ MUTANTS = {
         "file": "rtl/sge_rf_64x64.sv",
         "old": ".ren_in    (read_enable),",
         "new": ".ren_in    (1'b1),",
-        "scope": "sge_lane",
+        "scope": "sge_lane_memories",
     },
     "top_lane_valid_reset": {
         "draw": "top 32",
@@ -100,6 +103,17 @@ SCOPES = {
         "reset": {"rst_n": 0},
         "constants": {"scan_en": 0, "test_mode": 0},
         "macros": True,
+    },
+    # The lane with its memories as behavioural models, for mutants that differ at
+    # a memory's pins only while it is not written or its output not used
+    "sge_lane_memories": {
+        "top": "sge_lane",
+        "files": json.load(open(os.path.join(ROOT, "designs/sge_lane.json")))["files"],
+        "models": MODELS[:3],
+        "clocks": ["clk"],
+        "reset": {"rst_n": 0},
+        "constants": {"scan_en": 0, "test_mode": 0},
+        "macros": False,
     },
     "sge_top": {
         "files": json.load(open(os.path.join(ROOT, "designs/sge_top.json")))["files"],
@@ -213,8 +227,8 @@ VERDICTS = {0: "proved", 1: "differs", 2: "undecided"}
 
 def prove_one(name, args):
     mutant = MUTANTS[name]
-    top = mutant["scope"]
-    scope = SCOPES[top]
+    scope = SCOPES[mutant["scope"]]
+    top = scope.get("top", mutant["scope"])
     tree = mutate(name, args.out)
     work = os.path.join(args.out, name, "work")
     inputs = os.path.join(work, "in")
@@ -226,6 +240,7 @@ def prove_one(name, args):
     # references of both designs, and a netlist of the mutant
     for label, base in (("design", ROOT), ("mutant", tree)):
         sources = [os.path.join(base, path) for path in scope["files"]]
+        sources += [os.path.join(ROOT, path) for path in scope.get("models", [])]
         status, _ = run(["gatesyn", "ref", "--top", top, "--threads", str(args.threads),
                          "-o", os.path.join(inputs, f"{label}.v"),
                          "--findings", os.path.join(inputs, f"{label}.findings")] + liberty + sources,
@@ -233,10 +248,13 @@ def prove_one(name, args):
         if status != 0:
             return "error", f"reference of the {label} failed", 0.0
     sources = [os.path.join(tree, path) for path in scope["files"]]
+    sources += [os.path.join(ROOT, path) for path in scope.get("models", [])]
+    # memory models are built from registers, the largest of 16,384 bits
+    memories = ["--mem-max-bits", "16384"] if "models" in scope else []
     status, _ = run(["gatesyn", "--top", top, "--threads", str(args.threads), "--same-polarity",
                      "--dont-use", "*x1p*_ASAP7*", "--dont-use", "*xp*_ASAP7*", "--dont-use", "SDF*",
                      "--stages", os.path.join(inputs, "stages"), "-o", os.path.join(inputs, "netlist.v")]
-                    + liberty + sources, os.path.join(work, "synthesis.log"))
+                    + memories + liberty + sources, os.path.join(work, "synthesis.log"))
     if status != 0:
         return "error", "synthesis of the mutant failed", 0.0
 
