@@ -17,6 +17,7 @@ help:
 	@echo "make test         model tests, case check, floorplan checker test"
 	@echo "make bench        testbench, coverage and mutants on the RTL through the sign-off command"
 	@echo "make bench-coalesce  the coalesce revision's testbench and coverage on its patched RTL"
+	@echo "make coalesce-wrap  the coalesce revision's MERGES counter preset near its wrap and read over APB"
 	@echo "make lane-place   lane partition through placement"
 	@echo "make top-place    top level through placement, lanes as blocks"
 	@echo "make reset-xcheck  four-state check that no control output is unknown after reset"
