@@ -786,7 +786,9 @@ them):
 - ``coalesce_workload``: sustained run-form traffic on every lane, a fifth of
   it DELTA segments, which gives the revision's power.
 - ``coalesce_wrap``, outside the sign-off's list: ``MERGES`` preset near its
-  wrap and read over APB.
+  wrap and read over APB (``make coalesce-wrap``, run in CI). It reads the
+  counter only after the wrap, so a fault in its upper bits that still
+  wraps goes unseen.
 
 Limits and configuration
 ------------------------
@@ -934,7 +936,9 @@ the lane and then at the top, in ``func`` and ``shift`` at SS, TT and FF,
 with the die-area goals. Every own check in the table above passed too
 (r13). The coalesce revision, built on the base floorplans, passed at both
 levels as well, with its pins and outlines held to the base by the frozen
-check (r14). The figures below are the sign-off's:
+check (r14). One ``make signoff`` from a fresh clone then built and signed
+off both revisions together, with the same layouts and figures, in 68
+minutes (r15). The figures below are the sign-off's:
 
 .. list-table::
    :header-rows: 1
@@ -982,7 +986,9 @@ testbench passes all twelve runs at both levels with 100% line and branch
 coverage. The mutant check catches 28 of 30 mutants in the lane and 26 of 30
 at the top. Of the seven that survive, three fail our own counter wrap and
 clock gate runs, which the sign-off's bench cannot hold, and four stay
-unproven (r12).
+unproven (r12). Compared with the memories at their pins, three of them
+differ there, and with the lane's memories as behavioural models the intake
+mutant's proof ended undecided (r15).
 
 RTL freeze
 ~~~~~~~~~~
