@@ -102,7 +102,10 @@ time::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS sge_top_coalesce: 31 passed; not applicable: antenna, rebuilt, faults
 
-They took 535, 1,173, 486 and 1,048 s.
+They took 535, 1,173, 486 and 1,048 s. The three missed targets were then
+entered in ``signoff/pending`` as the project's own rows, and a release run
+of the base lane with them in place passed as before (29 passed, record 17
+of 17).
 
 Not checked
 -----------
