@@ -329,6 +329,16 @@ as in the plan's section Verification.
        0.7 ps on every boundary group at SS and FF, the worst path compared
        arc by arc. The earlier figures came from different layouts.
      - Flat timing against the top timed with views, r13
+   * - M7
+     - Low
+     - The equivalence proofs of the four unproven mutants had never run.
+       Their references stopped at the clock gate and reset bypass cells,
+       whose RVT libraries the proof script did not read.
+     - The script reads those libraries. Where a mutant differs only at a
+       memory's pins, the lane is proved with the memories as behavioural
+       models. No proof has settled any of the four yet, so they stay
+       unproven.
+     - ``make mutant-proofs``, r15
    * - C1
      - Medium
      - The planned stall comparison fails on correct RTL. A RUN segment in
