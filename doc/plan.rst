@@ -785,10 +785,10 @@ them):
 - ``coalesce_resets``: each reset alone in mid-traffic.
 - ``coalesce_workload``: sustained run-form traffic on every lane, a fifth of
   it DELTA segments, which gives the revision's power.
-- ``coalesce_wrap``, outside the sign-off's list: ``MERGES`` preset near its
-  wrap and read over APB (``make coalesce-wrap``, run in CI). It reads the
-  counter only after the wrap, so a fault in its upper bits that still
-  wraps goes unseen.
+- ``coalesce_wrap``, outside the sign-off's list: two plays with ``MERGES``
+  preset, first to 0x7FFFFFF8, so that it carries into bit 31, then to
+  0xFFFFFFFE, so that it wraps, each read over APB (``make coalesce-wrap``,
+  run in CI).
 
 Limits and configuration
 ------------------------
