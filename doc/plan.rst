@@ -938,7 +938,8 @@ with the die-area goals. Every own check in the table above passed too
 levels as well, with its pins and outlines held to the base by the frozen
 check (r14). One ``make signoff`` from a fresh clone then built and signed
 off both revisions together, with the same layouts and figures, in 68
-minutes (r15). The figures below are the sign-off's:
+minutes (r15), and did so again from the final commit (r16). The figures
+below are the sign-off's:
 
 .. list-table::
    :header-rows: 1

@@ -32,4 +32,8 @@ r15    lane    sign-off pass  +25.3      0          +9.2      0        0        
 r15    top     sign-off pass  +12.2      0          +9.7      0        0         44,720 5,831.2    ``dceed36``, fresh clone
 r15    lane    sign-off pass  +30.3      0          +9.1      0        0         40,277 5,707.0    ``dceed36``, coalesce
 r15    top     sign-off pass  +16.0      0          +11.1     0        0         45,024 5,869.1    ``dceed36``, coalesce
+r16    lane    sign-off pass  +25.3      0          +9.2      0        0         39,241 5,642.7    ``4b1d4dc``, release
+r16    top     sign-off pass  +12.2      0          +9.7      0        0         44,720 5,831.2    ``4b1d4dc``, release
+r16    lane    sign-off pass  +30.3      0          +9.1      0        0         40,277 5,707.0    ``4b1d4dc``, coalesce
+r16    top     sign-off pass  +16.0      0          +11.1     0        0         45,024 5,869.1    ``4b1d4dc``, coalesce
 ====== ======= ============== ========== ========== ========= ======== ========= ====== ========== ========================
