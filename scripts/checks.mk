@@ -89,4 +89,8 @@ buffer-classes:
 	$(call buffer_classes,lane,$(LANE_RESULTS)/$(BUFFER_STAGE).odb)
 	$(call buffer_classes,top,$(TOP_RESULTS)/$(BUFFER_STAGE).odb)
 
-.PHONY: reset-xcheck check-targets flat-timing buffer-classes
+# Supply feed points for the top's IR-drop check
+bumps:
+	cd $(PROJECT_ROOT) && $(PYTHON) scripts/bump_sources.py --output signoff/sge_top.bumps.toml
+
+.PHONY: reset-xcheck check-targets flat-timing buffer-classes bumps

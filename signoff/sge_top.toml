@@ -1,4 +1,4 @@
-include = ["signoff/sge_top.limits.toml", "signoff/sge_top.common.toml"]
+include = ["signoff/sge_top.limits.toml", "signoff/sge_top.common.toml", "signoff/sge_top.bumps.toml"]
 design = "designs/sge_top.json"
 
 [files]
