@@ -135,7 +135,7 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_SCRIPTS)/sca
 
 # Clock tree, with timing repair against the built tree
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_SCRIPTS)/pre_cts.tcl $(LANE_SCRIPTS)/post_cts.tcl \
-		$(LANE_SDC)
+		$(LANE_SCRIPTS)/scan_restitch.tcl $(LANE_SDC)
 	$(LANE_FLOW) do-cts
 
 # Global and detailed routing, then fill cells

@@ -90,6 +90,11 @@ dict for {inst_name pin_names} $macros {
 }
 global_connect
 
+# Scan chains along the built tree
+# A link whose two flops hang on different leaves needs hold buffers against
+# the skew between them, so the chains are stitched again leaf by leaf.
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again now that it exists.
 set ::clock_tree_built 1
