@@ -1,6 +1,7 @@
 # Rivanna-SGE build: cases, bench, both levels' flows, checks
 
 include flow/top.mk
+include flow/release.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include eco/coalesce/coalesce.mk
@@ -105,10 +106,10 @@ signoff_level = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(BUILD_DIR)
 	status=$$?; grep -v '^        ' $(BUILD_DIR)/signoff-$(1).log; test $$status -eq 0 && \
 	grep -q '^SIGNOFF PASS' $(BUILD_DIR)/signoff-$(1).log
 
-signoff-lane: tools-present lane-final lane-scan lane-views
+signoff-lane: tools-present lane-final lane-scan lane-views $(FROZEN_LANE_START)
 	$(call signoff_level,sge_lane$(REVISION_SUFFIX))
 
-signoff-top: signoff-lane top-final
+signoff-top: signoff-lane top-final $(FROZEN_TOP_START)
 	$(call signoff_level,sge_top$(REVISION_SUFFIX))
 
 # The own checks read the routed layouts, so they follow the top's sign-off.

@@ -79,8 +79,10 @@ $(LANE_NETLIST): $(LANE_RTL) $(LANE_SDC) $(TOOLS_DIR)/synth.tcl $(PROJECT_ROOT)/
 	$(call synthesize_level,sge_lane,$(@D))
 
 # Outline
-# A later revision takes the base outline, and its floorplan stage copies the
-# pins and macros from the base floorplan and checks its power grid against it.
+# The base revision takes the outline of release 1.0 and reports its
+# utilization in it. A later revision takes the base outline, and its floorplan
+# stage copies the pins and macros from the base floorplan and checks its power
+# grid against it.
 ifneq ($(REVISION),base)
 $(LANE_DIR)/floorplan.mk: $(BASE_LANE_DIR)/floorplan.mk $(LANE_DIR)/base_floorplan.txt
 	cp $< $@
@@ -92,9 +94,8 @@ $(LANE_DIR)/base_floorplan.txt: $(BASE_LANE_RESULTS)/2_floorplan.odb $(PROJECT_R
 	DUMP_LAYOUT=$< DUMP_RECORDS=$@ $(OPENROAD_EXE) -exit $(PROJECT_ROOT)/flow/scripts/dump_floorplan.tcl \
 		> $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); exit 1; }
 else
-$(LANE_DIR)/floorplan.mk: $(LANE_NETLIST) $(PROJECT_ROOT)/rtl/sge_pkg.sv $(PROJECT_ROOT)/flow/floorplan.py
+$(LANE_DIR)/floorplan.mk: $(LANE_NETLIST) $(PROJECT_ROOT)/flow/floorplan.py
 	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan.py \
-		--package $(PROJECT_ROOT)/rtl/sge_pkg.sv \
 		--netlist $(LANE_NETLIST) \
 		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \

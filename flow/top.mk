@@ -59,6 +59,8 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl
 	$(call synthesize_level,sge_top,$(@D))
 
 # Outline
+# The base revision takes the outline of release 1.0, which only a lane of
+# release 1.0's size fits. A later revision takes the base outline.
 ifneq ($(REVISION),base)
 $(TOP_DIR)/floorplan.mk: $(BASE_TOP_DIR)/floorplan.mk $(TOP_DIR)/base_floorplan.txt
 	cp $< $@
@@ -70,11 +72,13 @@ $(TOP_DIR)/base_floorplan.txt: $(BASE_TOP_RESULTS)/2_floorplan.odb $(PROJECT_ROO
 	DUMP_LAYOUT=$< DUMP_RECORDS=$@ $(OPENROAD_EXE) -exit $(PROJECT_ROOT)/flow/scripts/dump_floorplan.tcl \
 		> $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); exit 1; }
 else
-$(TOP_DIR)/floorplan.mk: $(LANE_VIEWS)/sge_lane.lef $(PROJECT_ROOT)/rtl/sge_pkg.sv \
+$(TOP_DIR)/floorplan.mk: $(TOP_NETLIST) $(LANE_VIEWS)/sge_lane.lef $(PROJECT_ROOT)/rtl/sge_pkg.sv \
 		$(PROJECT_ROOT)/flow/top_floorplan.py $(PROJECT_ROOT)/flow/floorplan.py
 	mkdir -p $(@D)
 	$(PYTHON) $(PROJECT_ROOT)/flow/top_floorplan.py \
 		--package $(PROJECT_ROOT)/rtl/sge_pkg.sv \
+		--netlist $(TOP_NETLIST) \
+		$(foreach flavour,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 		--lane-lef $(LANE_VIEWS)/sge_lane.lef \
 		--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 		--output $@

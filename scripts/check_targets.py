@@ -12,8 +12,8 @@ from pathlib import Path
 from check_floorplan import TOP_ASPECT
 
 # Lane utilization
-# The outline's width is solved on its 0.432 um step for the rounded height, which
-# leaves at most 0.2 points, so half a point either way holds the outline to 51%.
+# The outline was solved for the base netlist at RTL freeze and is fixed since
+# release 1.0, so half a point either way holds a later base netlist to 51%.
 UTILIZATION = 51.0
 UTILIZATION_TOLERANCE = 0.5
 

@@ -34,7 +34,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_MACRO_LIBS)
 
 # Floorplan
-# Die and core follow from the lane count and the netlist's area.
+# Die and core are release 1.0's (flow/floorplan.py), so every release fits
+# the same place in the top.
 -include $(LANE_BUILD)/floorplan.mk
 export LANE_MACRO_HALO = 2
 export MACRO_PLACE_HALO = $(LANE_MACRO_HALO) $(LANE_MACRO_HALO)

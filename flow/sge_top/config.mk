@@ -34,8 +34,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/sge_lane_SS.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/sge_lane_FF.lib
 
 # Floorplan
-# Die, core, channels and spine come from the lane count and the lane's size
-# (flow/top_floorplan.py). The halo around each lane is read by the checks too.
+# Die, core, channels and spine are release 1.0's (flow/top_floorplan.py). The
+# halo around each lane is read by the checks too.
 -include $(TOP_BUILD)/floorplan.mk
 export LANE_MACRO_HALO = 1
 export MACRO_ROWS_HALO_X = $(LANE_MACRO_HALO)
