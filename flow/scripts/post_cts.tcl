@@ -50,9 +50,32 @@ if {![llength $leaves]} {
   error "post_cts: no ungated leaf of the register tree found"
 }
 
-# Each SRAM gets a clock buffer of its own beside the nearest such leaf,
-# driven from the leaf's own input. Hanging the pins on the leaf net itself
-# took a leaf past its fanout and capacitance limits.
+# Each SRAM gets a clock buffer of its own beside the nearest such leaf.
+# Hanging the pins on the leaf net itself took a leaf past its fanout and
+# capacitance limits.
+# The buffer is driven from higher up the tree than the leaf's own input, so
+# that the macro is clocked ahead of the flops that write it and its inputs
+# need no hold buffers. A register file needs about 50 ps at FF, two levels,
+# and a payload bank about 13 ps, one level. Both banks take the level, since
+# only the long write-data wires keep the east bank's inputs out of hold
+# repair. Their input paths keep over 240 ps of setup slack at SS.
+set sram_clock_levels {
+  fakeregfile_128x64 2
+  fakeregfile_64x64 2
+  fakeram7_64x256 1
+}
+
+proc tree_net_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "post_cts: [$net getName] has no clock buffer $levels levels above it"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 set macros {}
 foreach pin $::sram_clock_pins {
   dict lappend macros [lindex $pin 0] [lindex $pin 1]
@@ -73,19 +96,25 @@ dict for {inst_name pin_names} $macros {
     }
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $sram_clock_levels $master_name]} {
+    error "post_cts: no clock level set for SRAM $master_name"
+  }
+  set levels [dict get $sram_clock_levels $master_name]
+  set source_net [tree_net_above [[$leaf_buffer findITerm A] getNet] $levels]
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_buffer_$index"]
   lassign [$leaf_buffer getLocation] buffer_x buffer_y
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm A] connect $source_net
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect $net
   }
-  puts [format "post_cts: %s clocked beside %s, %.1f um away" $inst_name [$leaf_buffer getName] \
-    [expr {$best_distance / double($dbu)}]]
+  puts [format "post_cts: %s clocked beside %s, %.1f um away, from %s" $inst_name [$leaf_buffer getName] \
+    [expr {$best_distance / double($dbu)}] [$source_net getName]]
   incr index
 }
 global_connect
