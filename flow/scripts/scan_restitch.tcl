@@ -352,6 +352,26 @@ foreach length $lengths {
   incr first $length
 }
 
+# Chain ends beside their pins
+# The top times the scan ports in the functional mode too, and a chain that
+# ended 100 um from scan_out added over 100 ps to the lane's output arc. Each
+# chain therefore starts with its flop nearest to scan_in and ends with the
+# one nearest to scan_out, and the single long link this makes stays inside
+# the lane.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [lindex $new_chains $chain]
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] position {0 end} {
+    lassign [dict get $pin_points $port] port_x port_y
+    set candidates [expr {$position eq "end" ? [lrange $order 1 end] : $order}]
+    set best [lindex [nearest_point [flop_points $candidates $dbu] $port_x $port_y] 0]
+    set flop [lindex [flop_points $candidates $dbu] $best 0]
+    set index [lsearch -exact $order $flop]
+    set order [lreplace $order $index $index]
+    set order [linsert $order $position $flop]
+  }
+  lset new_chains $chain $order
+}
+
 # Links that cross leaves, and those between leaves of different parents
 proc crossings {chains leaf_of parent} {
   set across 0
