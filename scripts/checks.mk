@@ -1,4 +1,4 @@
-# Own checks: four-state reset simulation, targets, flat timing, buffer classes
+# Own checks: four-state reset simulation, targets, flat timing, buffer and hold classes
 
 ifndef TOP_DIR
 include $(dir $(lastword $(MAKEFILE_LIST)))../flow/top.mk
@@ -89,8 +89,27 @@ buffer-classes:
 	$(call buffer_classes,lane,$(LANE_RESULTS)/$(BUFFER_STAGE).odb)
 	$(call buffer_classes,top,$(TOP_RESULTS)/$(BUFFER_STAGE).odb)
 
+# Hold slack by endpoint class, the flow's last repair against the sign-off at FF
+# Both corners are loaded as in the flow, and the fast one is read.
+HOLD_STAGE ?= 5_1_grt
+HOLD_DIR ?= $(OWN_CHECKS_DIR)/hold_classes
+hold_liberty = $(subst _SS_,_$(1)_,$(foreach vt,$(VT_FLAVOURS),$(call ss_liberty,$(vt))))
+
+hold_classes = mkdir -p $(HOLD_DIR) && \
+	HOLD_DATABASE=$(2)/$(HOLD_STAGE).odb HOLD_SDC=$(2)/$(HOLD_STAGE).sdc HOLD_RC=$(PLATFORM_DIR)/setRC.tcl \
+	HOLD_SLOW_LIBS='$(call hold_liberty,SS) $(3)' HOLD_FAST_LIBS='$(call hold_liberty,FF) $(4)' \
+	HOLD_SIGNOFF_FUNC=$(5)/timing/func/FF/sta.tsv HOLD_SIGNOFF_SHIFT=$(5)/timing/shift/FF/sta.tsv \
+	HOLD_OUTPUT=$(HOLD_DIR)/$(1)_$(HOLD_STAGE) \
+	$(OPENROAD_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/scripts/hold_classes.tcl \
+	> $(HOLD_DIR)/$(1)_$(HOLD_STAGE).log 2>&1 || { tail -n 5 $(HOLD_DIR)/$(1)_$(HOLD_STAGE).log; exit 1; }; \
+	sed -n '/^class/,$$p' $(HOLD_DIR)/$(1)_$(HOLD_STAGE).rpt
+
+hold-classes:
+	$(call hold_classes,lane,$(LANE_RESULTS),$(MACRO_LIBERTY),$(MACRO_LIBERTY),$(LANE_SIGNOFF_DIR))
+	$(call hold_classes,top,$(TOP_RESULTS),$(LANE_VIEWS)/sge_lane_SS.lib,$(LANE_VIEWS)/sge_lane_FF.lib,$(TOP_SIGNOFF_DIR))
+
 # Supply feed points for the top's IR-drop check
 bumps:
 	cd $(PROJECT_ROOT) && $(PYTHON) scripts/bump_sources.py --output signoff/sge_top.bumps.toml
 
-.PHONY: reset-xcheck check-targets flat-timing buffer-classes bumps
+.PHONY: reset-xcheck check-targets flat-timing buffer-classes hold-classes bumps

@@ -75,8 +75,12 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LANE_SDC_FILE = $(LANE_SDC)
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30
-# Hold is repaired at both corners with 10 ps in hand, which covers the 6 ps
-# kept on port paths and the few ps that flat timing reads worse.
+# Hold is repaired at both corners with 10 ps in hand. In release 1.0 the
+# sign-off read the lane's hold up to 4.8 ps worse than the flow's global
+# route on ports, registers and SRAM inputs and 6.0 ps on scan links, so 8 ps
+# would do inside the lane. With 8 the lane's outputs left about 2 ps earlier,
+# and the top's gather entries took about 950 more hold buffers than with 10,
+# against about 450 that the six lanes saved (run r17), so the lane keeps 10.
 export HOLD_SLACK_MARGIN = 10
 
 # Final report
