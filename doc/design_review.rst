@@ -14,7 +14,9 @@ come from the review of the coalesce revision's change, which got the same
 review as the plan: C1 to C5 were found while its tests were planned, and C6
 to C9 by reviewers who had no part in the change and had only the
 requirements, the plan's section Revisions and the Interface specification.
-Every case was accepted, and the plan, the Interface specification, the RTL or the scripts
+Cases A1 to A5 come from the review of the area and power recovery plan of
+release 1.1, by one reviewer who had the requirements, the plan, the run
+records and the configurations. Every case was accepted, and the plan, the Interface specification, the RTL or the scripts
 now carry the fix.
 
 The last column names what covers each case. A bench run that is named
@@ -427,3 +429,62 @@ as in the plan's section Verification.
      - The dense workload run keeps ``FIGURE out_beats_per_kcycle``, and the
        run-form workload is a run of its own without a figure.
      - Coalesce bench run list
+   * - A1
+     - High
+     - The lane outline was solved again from the current base netlist on a
+       0.432 um width step, and the top was sized from the lane's LEF. An RTL
+       change of some 60 cells moves the lane's width, the top's die and
+       every pin, and the coalesce frozen check still passes, because it
+       compares with the new base.
+     - The floorplan scripts take release 1.0's die and core as fixed
+       figures and report the netlist's utilization in them. Each base
+       configuration is frozen (pins, pin order, outline) against release
+       1.0's floorplan, built from commit 4b1d4dc by
+       ``make release-1.0-floorplans``.
+     - Frozen check of both base levels in r18; the check fails on a lane
+       with one pin moved by 0.432 um (r17)
+   * - A2
+     - High
+     - Sign-off hold at FF was +9.2 ps (lane) and +9.7 ps (top) with the
+       flow's 10 ps margin, so the flow-to-sign-off difference on the worst
+       paths looks like 1 ps. A margin set to that leaves padded endpoints
+       near 0 ps, and the coalesce layout or the next one goes negative.
+       Scan links are timed in the shift mode.
+     - Margin per class from ``make hold-classes``: the worst difference per
+       endpoint over both revisions (up to 4.8 ps in the lane, 6.3 ps on the
+       top's scan links in shift), plus 2 ps. Neither level gained from it,
+       so both keep 10 ps.
+     - Hold at FF per class in r17; sign-off hold in both revisions and flat
+       timing in r18
+   * - A3
+     - Medium
+     - The port-register clock rule does not bound the SRAM clocks. Freeing
+       an SRAM input's hold at FF needs about 33 ps of earlier macro clock,
+       which costs as much setup at SS on the write path, where the payload
+       banks carry 1,092 setup buffers and the lane's setup is +25.3 ps.
+     - The macros' input paths had at least 317 ps of SS setup slack and
+       their read paths 260 ps (estimates, typical-only views), and the
+       lane's worst path is in the delta unit. The macros' clocks come from
+       one or two levels higher in the tree. The payload banks' setup
+       buffers come from the placer's slew repair, not from setup (r17,
+       trial c).
+     - Macro path slack and hold buffers in r17; lane setup at SS in r18
+   * - A4
+     - High
+     - M5 and M7 run north-south, so a range of M4 to M7 leaves the spine's
+       east-west links only M4 and M6, which the plan's 980 wires nearly fill.
+       All 1,769 long nets on M4 and M6 overflow, and their buffers are
+       placed before any layer is assigned.
+     - The capacity at the busiest cut was budgeted (800 M4 and 518 M6
+       tracks after adjustment), and 1,516 long links got M4 to M6 in two
+       trials. Both failed setup at global route (-34.1 and -30.2 ps), so
+       neither landed, and the plan's section Budgets says why.
+     - Global-route trials t1 and t2 in r17
+   * - A5
+     - Medium
+     - A script comparing the hand-off LEFs with release 1.0's repeats the
+       sign-off's frozen check and needs 1.0's LEFs, which a fresh clone
+       lacks.
+     - No own comparison. The sign-off's frozen check runs against release
+       1.0's floorplans, which make builds from that release's commit.
+     - Frozen check of both base levels in r18, on a fresh clone

@@ -317,7 +317,12 @@ Clocks and resets
 and west along the spine. Each lane's clock insertion is balanced against the
 top's flops through the lane's timing views. The SRAM clock pins are hung on
 the register tree after the tree is built, which limits the hold buffers on
-their inputs.
+their inputs. Each macro gets a clock buffer of its own beside the nearest
+leaf, fed from higher in the tree than the leaf: two levels for the register
+files and one for the payload banks. The macros are then clocked about 50
+and 30 ps ahead of the flops that write them at FF, which covers their 50 ps
+hold time, while their input and read paths keep over 240 ps of setup slack
+at SS (r17, estimates from the macros' typical views).
 
 Both resets are active low, asserted asynchronously and released through
 synchronizers. The core uses synchronous reset, because ASAP7 has no scan
@@ -439,7 +444,11 @@ second stage.
 
 Synthesis maps plain flops. The scan flops are swapped in after the
 floorplan, and the chains are stitched by location after global placement, so
-the scan ports appear in the layout only. Equivalence is checked in
+the scan ports appear in the layout only. In the lane they are stitched again
+once the clock tree is built, leaf by leaf in the order of the tree and in the
+same lengths, so that a link's two flops share a leaf and need no hold
+padding. Each chain starts and ends at the flop nearest to its scan pins,
+because the top times the scan ports in its functional constraints too. Equivalence is checked in
 functional mode, and a scan shift simulation covers the chains.
 
 Floorplan
@@ -482,14 +491,16 @@ floorplan, so the floorplan script counts every flop at its scan cell's area:
    * - Core at 51% (3,627.2 + 4,863.0 / 0.51)
      - 13,162
 
-The script shapes that core so that the top comes out near 2:1 and adds a
-margin of about 1 um for the rings. The height is rounded up to the next
-2.16 um step (two rows, and the M4 pitch), and the width is then solved for
-51% at that height and rounded to the nearest 0.432 um step (the site and the
-M5 pitch). This gives a lane of 146.880 x 92.880 um, 50.97% full. The script
-stops if the rounding leaves it more than half a point from 51%. The first estimate, 2,700 um2 of logic at 24,000 cells, fell well
-short of the first synthesis (r01) and is no longer used. The outline is
-fixed at RTL freeze.
+At RTL freeze that core was shaped so that the top comes out near 2:1, with a
+margin of about 1 um for the rings. The height was rounded up to the next
+2.16 um step (two rows, and the M4 pitch), and the width solved for 51% at
+that height and rounded to the nearest 0.432 um step (the site and the M5
+pitch). This gave a lane of 146.880 x 92.880 um, 50.97% full. Since release
+1.0 the floorplan scripts take that die and core, and the top's, as fixed
+figures and report the utilization of the netlist in them, so that every
+release drops into chip integration in place of 1.0. The base sign-offs hold
+pins, pin order and outline to release 1.0's floorplans, which
+``make release-1.0-floorplans`` builds from that release's commit.
 
 Top
 ~~~
@@ -625,26 +636,41 @@ buffers, and about 267,700 once the estimated hold buffers are added. The
 floorplan scripts take ``N_LANES`` from ``sge_pkg``.
 
 As routed, the design holds more cells than that, and the count stays well
-above 206,000. The buffers that the flow inserts were counted by class and
-by the nets they split (r11). At the top, three kinds of net take most of
-them:
+above 206,000. Release 1.1 took out what had a cause that could be fixed
+(r17). In each lane the scan chains are stitched again along the built clock
+tree and the SRAMs are clocked from higher in the tree, which took the lane's
+hold buffers from 3,328 to 1,073 and the lane from 39,241 to 36,894 cells.
+What remains is structural:
 
-- The gather's links between lane columns and the segment bus run the
-  length of the spine, 159 um from column to column. Timing-driven
-  placement buffers them every 25 to 30 um, which is about 10,500 setup
-  buffers. Estimating them at M4's resistance did not lower that count.
-- The router's noise repair buffers about 5,000 nets into and over the lanes
+- The top's 10,500 setup-class buffers and each lane's 5,100 come from the
+  repair inside timing-driven global placement, which holds the slew, load
+  and fanout limits on long nets. At the top they sit one every 31 um along
+  the spine's links, 159 um from column to column. Taking them out after
+  placement only had the later repairs put as many back (r17, trial c).
+  Giving the long links M4 to M6 halved the placer's buffering but failed
+  setup by 30 to 34 ps at global route, because M4 and M6 are nearly full at
+  the busiest cut (800 and 518 tracks for about 900 links and the rest) and
+  the repair at global route rebuffered the links with small cells. Repeaters
+  spaced from the global route's own capacitance (0.29 fF/um, BUFx8 every 75
+  to 110 um) are the next thing to try.
+- The router's noise repair buffers about 5,500 nets into and over the lanes
   against switching neighbours. We keep it, because sign-off's timing has no
-  crosstalk in it and nothing else would show what leaving it out costs.
-- Hold buffers sit on the gather's entry bits behind the lanes' outputs.
-  Clocking the lanes two buffers later (r10) took them from about 11,000 to
-  about 2,200. A third buffer saves about 500 more cells but costs 15 ps of
-  the boundary's setup, so we stopped at two.
+  crosstalk in it, and turning it off broke the slew limit on 7 pins (r11).
+- The top's hold buffers (2,800) sit on the gather's entry bits behind the
+  lanes' outputs and on the segment input, whose endpoints miss hold at FF by
+  more than any margin, so the margin per class (r17) changed little there.
 
-Each lane places about 10,000 cells more than it synthesizes: about 3,300
-hold buffers (scan links, SRAM inputs and segment inputs) and about 5,300
-setup buffers (payload bank inputs and the delta unit). With eight lanes
-the count would be higher still, which is why ``N_LANES`` is six.
+Without any repair cell (setup, slew and hold), the six lanes and the top
+would place about 6 x 30,650 + 26,220, or about 210,100 cells as of release
+1.1 (logic and registers, clock trees, port buffers and ties).
+
+Hold is repaired with 10 ps in hand at both levels. The margin per class,
+taken as the worst difference between the flow's hold slack at global route
+and the sign-off's at FF over both revisions of release 1.0, plus 2 ps for a
+new layout, is 6 to 8 ps in the lane and 6 ps at the top, with 10 ps on the
+top's scan links. Neither gained: 8 ps in the lane made its outputs earlier
+and cost the top's gather entries more than the lanes saved, and 6 ps at the
+top gave 183 more hold buffers on release 1.0's lanes (r17).
 
 Timing
 ~~~~~~

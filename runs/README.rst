@@ -36,4 +36,6 @@ r16    lane    sign-off pass  +25.3      0          +9.2      0        0        
 r16    top     sign-off pass  +12.2      0          +9.7      0        0         44,720 5,831.2    ``4b1d4dc``, release
 r16    lane    sign-off pass  +30.3      0          +9.1      0        0         40,277 5,707.0    ``4b1d4dc``, coalesce
 r16    top     sign-off pass  +16.0      0          +11.1     0        0         45,024 5,869.1    ``4b1d4dc``, coalesce
+r17    lane    final (flow)   +18.8      0          +10.3     n/a      not run   36,894 5,432.2    recovery trials, kept state
+r17    top     global route   +2.1       0          +10.0     n/a      not run   45,017 5,861.4    recovery trials, kept state
 ====== ======= ============== ========== ========== ========= ======== ========= ====== ========== ========================
