@@ -6,6 +6,31 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Port buffers
+# Timing-driven placement took the buffer off out_tready in the coalesce
+# revision, and the sign-off wants a buffer at every port that switches. A
+# data port whose net reaches logic directly gets its buffer back here.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in {clk pclk}} {
+    continue
+  }
+  set bare {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![$master isBlock]} {
+      lappend bare [get_pins [string map {\[ \\[ \] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $bare] && [$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -load_pins $bare -buffer_name port_buffer -net_name port_buffer
+    puts "post_cts: [$bterm getName] buffered again"
+  } elseif {[llength $bare]} {
+    error "post_cts: output [$bterm getName] is driven without a buffer"
+  }
+}
+
 # Lane clock pins
 # The tree balances each lane's flops with the top's. At FF the lanes' output
 # flops then reach the gather's entry bits too early, and hold repair put about
