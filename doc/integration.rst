@@ -7,6 +7,18 @@ the outline, the pins, the supply pins, the clocks and the port budgets, so
 either drops into the same place in the chip. ``make handoff`` collects the
 views of each revision after ``make signoff`` has passed.
 
+Releases
+--------
+
+Release 1.1 takes the place of release 1.0 without a change in the chip: the
+outline, pins, pin order, supply pins, clocks and port budgets are the same,
+and the base sign-offs check pins, pin order and outline against release
+1.0's floorplans. The layouts inside are new, so the GDS, netlists, SPEF,
+LEF obstructions and Liberty views must all be taken from the same release.
+The top's clock insertion at SS is 451 ps in base (425 ps in 1.0), which
+moves the port budgets by the difference where the chip's tree delivers
+``clk`` early by the insertion.
+
 Choosing a revision
 -------------------
 
@@ -23,8 +35,8 @@ and ``base`` until then. A host can tell the two apart by ``REVISION``.
 ================================ ============================ ===========================
 Item                             base                         coalesce
 ================================ ============================ ===========================
-Outline, pins, supply pins       Frozen at RTL freeze         Identical, checked by the
-                                                              sign-off's frozen check
+Outline, pins, supply pins       Frozen at RTL freeze, the    Identical, checked by the
+                                 same in every release        sign-off's frozen check
 Lane places in the top           As in the plan               Identical, checked against
                                                               the base floorplan
 Clocks, budgets, constraints     As below                     Identical files
@@ -112,7 +124,7 @@ Clocks and constraints
 ============ ============ ============ ==========================================
 Clock        Func         Shift        Notes
 ============ ============ ============ ==========================================
-``clk``      943 ps       10 ns        Insertion 425 ps at SS, 254 ps at FF (r13)
+``clk``      943 ps       10 ns        Insertion at SS 451 ps base, 418 ps coalesce (r18)
 ``pclk``     10 ns        10 ns        Asynchronous to ``clk``
 ============ ============ ============ ==========================================
 
@@ -154,5 +166,5 @@ fed each rail from bumps on a 50 um pitch in five rows, VSS 25 um east of
 VDD, each bump a row of points on the M9 straps under its 16 um pad. At the
 workload's 233 mW (36 mW a lane, most of it in the SRAM models) the worst
 static drop is 1.71% on VDD in the top and 0.46% in a lane, 2.17% together
-against 3% (r13). The coalesce revision, at 231 mW from its run-form
-workload, gives the same figures (r14). Other bump positions need a new drop analysis.
+against 3% (r18). The coalesce revision, at 231 mW from its run-form
+workload, gives the same figures (r18). Other bump positions need a new drop analysis.

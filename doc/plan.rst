@@ -956,16 +956,15 @@ stands in the pending list with its figure.
 Status
 ------
 
-The base revision is signed off in the 51% outline. A ``make signoff`` from
-a fresh clone built both levels to GDS, and the sign-off command passed at
-the lane and then at the top, in ``func`` and ``shift`` at SS, TT and FF,
-with the die-area goals. Every own check in the table above passed too
-(r13). The coalesce revision, built on the base floorplans, passed at both
-levels as well, with its pins and outlines held to the base by the frozen
-check (r14). One ``make signoff`` from a fresh clone then built and signed
-off both revisions together, with the same layouts and figures, in 68
-minutes (r15), and did so again from the final commit (r16). The figures
-below are the sign-off's:
+Release 1.0 (r16) signed off both revisions at both levels. Release 1.1
+keeps its outlines and pins, with the lane's scan chains stitched along the
+built clock tree and its SRAMs clocked from higher in the tree (r17). A
+``make signoff`` from a fresh clone signed off the base lane and top and the
+coalesce lane, each base level with its pins held to release 1.0's
+floorplans, and stopped at the coalesce top, which had lost one port buffer.
+With that fixed, the coalesce top was rebuilt and signed off in the same
+clone, and ``signoff run --release`` passed at all four (r18). The figures
+below are the sign-off's, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -979,33 +978,33 @@ below are the sign-off's:
      - Hold TT
      - Hold FF
    * - Lane, base
-     - +25.3
-     - +132.6
-     - +187.1
-     - +28.0
-     - +16.2
-     - +9.2
+     - +25.7
+     - +133.9
+     - +190.1
+     - +32.2
+     - +17.7
+     - +10.2
    * - Top, base
-     - +12.2
-     - +97.8
-     - +145.3
-     - +29.6
-     - +17.4
-     - +9.7
+     - +21.4
+     - +109.2
+     - +151.2
+     - +31.2
+     - +20.9
+     - +9.5
    * - Lane, coalesce
-     - +30.3
-     - +141.7
-     - +195.9
-     - +23.2
-     - +14.3
-     - +9.1
+     - +25.3
+     - +142.5
+     - +192.6
+     - +30.8
+     - +17.2
+     - +9.3
    * - Top, coalesce
-     - +16.0
-     - +104.3
-     - +149.0
-     - +33.3
-     - +21.0
-     - +11.1
+     - +11.6
+     - +100.9
+     - +144.4
+     - +30.3
+     - +18.1
+     - +11.0
 
 Slacks are in ps and come from ``func``. In ``shift`` hold is the same, and
 setup has at least 0.63 ns to spare at the 10 ns shift clock. The base

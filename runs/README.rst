@@ -38,4 +38,9 @@ r16    lane    sign-off pass  +30.3      0          +9.1      0        0        
 r16    top     sign-off pass  +16.0      0          +11.1     0        0         45,024 5,869.1    ``4b1d4dc``, coalesce
 r17    lane    final (flow)   +18.8      0          +10.3     n/a      not run   36,894 5,432.2    recovery trials, kept state
 r17    top     global route   +2.1       0          +10.0     n/a      not run   45,017 5,861.4    recovery trials, kept state
+r18    lane    sign-off pass  +25.7      0          +10.2     n/a      0         36,894 5,432.2    ``4e5dcac``, release 1.1
+r18    top     sign-off pass  +21.4      0          +9.5      n/a      0         45,017 5,861.4    ``4e5dcac``, release 1.1
+r18    lane    sign-off pass  +25.3      0          +9.3      n/a      0         37,877 5,509.5    ``4e5dcac``, coalesce
+r18    top     sign-off fail  n/a        n/a        n/a       n/a      0         n/a    n/a        ``4e5dcac``, coalesce
+r18    top     sign-off pass  +11.6      0          +11.0     n/a      0         44,167 5,776.4    ``71fe1b7``, coalesce
 ====== ======= ============== ========== ========== ========= ======== ========= ====== ========== ========================
