@@ -69,12 +69,24 @@ module sge_regs
   logic [N_LANES-1:0] control_mask;
   logic [31:0]        local_value;
 
+  // Metal revision
+  // REVISION[7:0] is the metal revision. Each bit comes from a tie cell with one of the other
+  // value beside it, so that a change in the metal layers alone can step the field (plan, Spare
+  // cells and metal-only changes); the upper bits are the RTL's.
+  logic [7:0] metal_revision;
+
+  for (genvar b = 0; b < 8; b++) begin : g_metal_revision
+    sge_metal_bit u_bit (
+      .value (metal_revision[b])
+    );
+  end
+
   always_comb begin
     local_value = '0;
     case (apb_paddr)
       REG_CTRL: local_value = {30'd0, control_runform, control_enable};
       REG_LANE_MASK: local_value[N_LANES-1:0] = control_mask;
-      REG_REVISION: local_value = REVISION;
+      REG_REVISION: local_value = {REVISION[31:8], metal_revision};
       default: local_value = '0;
     endcase
   end

@@ -12,7 +12,8 @@ CHECK_THREADS ?= 2
 # through the same rule.
 XCHECK_SOURCE ?= $(PROJECT_ROOT)
 XCHECK_DIR ?= $(OWN_CHECKS_DIR)/reset_xcheck
-XCHECK_MODELS := $(sort $(wildcard $(PROJECT_ROOT)/tb/macros/*.sv $(PROJECT_ROOT)/tb/cells/*.sv))
+XCHECK_MODELS := $(sort $(wildcard $(PROJECT_ROOT)/tb/macros/*.sv $(PROJECT_ROOT)/tb/cells/*.sv \
+	$(PROJECT_ROOT)/scripts/cells/*.sv))
 
 reset-xcheck:
 	rm -rf $(XCHECK_DIR)
