@@ -29,6 +29,8 @@ MODELS = [
     "tb/cells/ICGx1_ASAP7_75t_R.sv",
     "tb/cells/INVx1_ASAP7_75t_R.sv",
     "tb/cells/NAND2x1_ASAP7_75t_R.sv",
+    "scripts/cells/TIEHIx1_ASAP7_75t_R.sv",
+    "scripts/cells/TIELOx1_ASAP7_75t_R.sv",
 ]
 BENCH = ["tb/sge_clock_gate_check.sv", "tb/sge_counter_preset.sv", "tb/sge_tb.sv"]
 OWN_RUNS = ["counter_wrap", "clock_gates", "apb_reset"]
