@@ -130,8 +130,12 @@ $(LANE_RESULTS)/1_2_yosys.v: $(LANE_NETLIST) $(LANE_SDC)
 $(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_DIR)/floorplan.mk $(LANE_HOOKS)
 	$(LANE_FLOW) do-1_synth do-floorplan
 
+# Spare cells are made after the first global placement at both levels.
+SPARE_HOOKS := $(addprefix $(LANE_SCRIPTS)/,post_global_place.tcl spares.tcl metal_pairs.tcl) \
+	$(PROJECT_ROOT)/flow/spares.mk
+
 $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_SCRIPTS)/scan_stitch.tcl \
-		$(LANE_SCRIPTS)/post_place.tcl
+		$(LANE_SCRIPTS)/post_place.tcl $(SPARE_HOOKS)
 	$(LANE_FLOW) do-place
 
 # Clock tree, with timing repair against the built tree

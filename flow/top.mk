@@ -99,8 +99,8 @@ TOP_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 # Each stage depends on its own hooks, so that a change restarts the flow
 # from the stage that it touches.
 TOP_SCRIPTS := $(PROJECT_ROOT)/flow/sge_top
-TOP_HOOKS := $(addprefix $(TOP_SCRIPTS)/,pins.tcl lanes.tcl post_floorplan.tcl scan_swap.tcl pdn.tcl \
-	post_pdn.tcl config.mk) $(PROJECT_ROOT)/flow/scripts/checks.tcl \
+TOP_HOOKS := $(addprefix $(TOP_SCRIPTS)/,pins.tcl lanes.tcl pre_floorplan.tcl post_floorplan.tcl scan_swap.tcl \
+	pdn.tcl post_pdn.tcl config.mk) $(addprefix $(PROJECT_ROOT)/flow/scripts/,checks.tcl metal_pairs.tcl) \
 	$(if $(REVISION_SUFFIX),$(TOP_SCRIPTS)/base_pins.tcl $(TOP_SCRIPTS)/base_post_pdn.tcl \
 		$(PROJECT_ROOT)/flow/scripts/base_floorplan.tcl)
 
@@ -110,7 +110,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEW_FILES)
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_DIR)/floorplan.mk $(LANE_VIEW_FILES) $(TOP_HOOKS)
 	$(TOP_FLOW) do-1_synth do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_SCRIPTS)/scan_stitch.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_SCRIPTS)/scan_stitch.tcl $(SPARE_HOOKS)
 	$(TOP_FLOW) do-place
 
 # Clock trees for clk and pclk, with timing repair against the built trees

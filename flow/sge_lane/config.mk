@@ -62,8 +62,17 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 # The chains are stitched after the first global placement, so that their
-# order follows where the flops landed.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# order follows where the flops landed, and the spare cells are made after
+# them, on a grid over the core and beside each status counter.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export SCAN_STITCH_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+include $(LANE_ROOT)/flow/spares.mk
+export SPARE_PITCH = 26 22
+# Counter groups: a name and the prefix of the flops' names, one for each
+# status counter of the revision.
+export SPARE_COUNTER_GROUPS = segments u_status.counter[0][ intersections u_status.counter[1][ \
+	out_beats u_status.counter[2][ errors u_status.counter[3][ clashes u_status.counter[4][ \
+	batches u_status.counter[5][ $(if $(filter coalesce,$(FLOW_VARIANT)),merges u_status.counter[6][)
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 
 # Clock tree

@@ -41,6 +41,10 @@ export LANE_MACRO_HALO = 1
 export MACRO_ROWS_HALO_X = $(LANE_MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(LANE_MACRO_HALO)
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/lanes.tcl
+# The metal revision's tie pairs are kept from the floorplan's first step.
+export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/pre_floorplan.tcl
+export METAL_PAIR_NAME = u_regs.g_metal_revision[%d].u_bit.u_tie_%s
+export METAL_PAIR_BITS = 8
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/post_floorplan.tcl
 export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 # A later revision takes its pins from the base floorplan (BASE_FLOORPLAN) and
@@ -59,9 +63,15 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # The spine and channels hold the top's own logic beside the lanes. The
 # chains are stitched after the first global placement, so that their order
-# follows where the flops landed.
+# follows where the flops landed. The revision's tie pairs are then put side
+# by side, and the spare cells made on a grid where the top's logic lies and
+# beside its two status counters.
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export SCAN_STITCH_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
+include $(TOP_ROOT)/flow/spares.mk
+export SPARE_PITCH = 36 36
+export SPARE_COUNTER_GROUPS = drops u_seg_in.drops[ sel_errors u_sel_decode.errors[
 export LANE_SCAN_CHAINS ?= $(TOP_ROOT)/build/sge_lane/reports/asap7/sge_lane/base/3_scan_chains.rpt
 
 # Clock tree
