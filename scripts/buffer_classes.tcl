@@ -21,6 +21,9 @@ proc cell_class {inst} {
   if {[$master isBlock]} {
     return block
   }
+  if {[string match spare_* $name]} {
+    return spare
+  }
   if {$type in {CORE_TIEHIGH CORE_TIELOW}} {
     return tie
   }
@@ -40,7 +43,7 @@ proc cell_class {inst} {
   return "other:$prefix"
 }
 
-set class_order {setup slew hold port clock remap scan tie}
+set class_order {setup slew hold port clock remap scan tie spare}
 set class_names {
   setup "setup repair (rebuffer)"
   slew "slew and load (load_slew)"
@@ -50,6 +53,7 @@ set class_names {
   remap "rebuilt logic (remap)"
   scan "scan port buffers"
   tie "tie cells"
+  spare "spare cells and their ties"
 }
 
 # Labels of the far ends of a net
@@ -378,7 +382,7 @@ foreach inst [$block getInsts] {
   dict incr counts $class
   dict set area $class [expr {[dict exists $area $class] ? [dict get $area $class] : 0.0}]
   dict set area $class [expr {[dict get $area $class] + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
-  if {$class in {logic tie remap clock}} {
+  if {$class in {logic tie remap clock spare}} {
     continue
   }
 
@@ -470,13 +474,13 @@ foreach class [concat logic $class_order [lsort [lsearch -all -inline -glob [dic
     set name "synthesis logic and registers"
   }
   puts $report [format "%-34s %8d %10.1f um2" $name [dict get $counts $class] [dict get $area $class]]
-  if {$class ni {logic tie}} {
+  if {$class ni {logic tie spare}} {
     incr inserted [dict get $counts $class]
   }
 }
-puts $report [format "%-34s %8d" "inserted, ties left out" $inserted]
+puts $report [format "%-34s %8d" "inserted, ties and spares left out" $inserted]
 
-set classes [lsearch -all -inline -not -regexp [concat $class_order [lsort [lsearch -all -inline -glob [dict keys $counts] other:*]]] {^(clock|remap|tie)$}]
+set classes [lsearch -all -inline -not -regexp [concat $class_order [lsort [lsearch -all -inline -glob [dict keys $counts] other:*]]] {^(clock|remap|tie|spare)$}]
 set classes [lmap class $classes {expr {[dict exists $counts $class] ? $class : [continue]}}]
 table $report "buffers by net group" $rows 2 3 $classes
 set detail [lmap row $rows {lreplace $row 6 7 [span_bin [lindex $row 6]] [fanout_bin [lindex $row 7]]}]
