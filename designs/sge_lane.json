@@ -37,6 +37,7 @@
       "rtl/sge_seg_in.sv",
       "rtl/sge_sel_decode.sv",
       "rtl/sge_gather.sv",
+      "rtl/sge_metal_bit.sv",
       "rtl/sge_regs.sv",
       "rtl/sge_ctrl.sv",
       "rtl/sge_top.sv",

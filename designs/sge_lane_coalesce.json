@@ -37,6 +37,7 @@
       "build/coalesce/tree/rtl/sge_seg_in.sv",
       "build/coalesce/tree/rtl/sge_sel_decode.sv",
       "build/coalesce/tree/rtl/sge_gather.sv",
+      "build/coalesce/tree/rtl/sge_metal_bit.sv",
       "build/coalesce/tree/rtl/sge_regs.sv",
       "build/coalesce/tree/rtl/sge_ctrl.sv",
       "build/coalesce/tree/rtl/sge_top.sv",
