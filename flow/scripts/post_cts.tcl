@@ -52,7 +52,9 @@ if {![llength $leaves]} {
 
 # Each SRAM gets a clock buffer of its own beside the nearest such leaf.
 # Hanging the pins on the leaf net itself took a leaf past its fanout and
-# capacitance limits.
+# capacitance limits. The buffer is a BUFx12, the tree's largest, whatever the
+# leaf's size: a BUFx4 leaf's copy drove a register file's two 25 fF clock
+# pins at 166 ps, over the slew limit.
 # The buffer is driven from higher up the tree than the leaf's own input, so
 # that the macro is clocked ahead of the flops that write it and its inputs
 # need no hold buffers. A register file needs about 50 ps at FF, two levels,
@@ -102,7 +104,7 @@ dict for {inst_name pin_names} $macros {
   }
   set levels [dict get $sram_clock_levels $master_name]
   set source_net [tree_net_above [[$leaf_buffer findITerm A] getNet] $levels]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_buffer_$index"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "sram_clock_buffer_$index"]
   lassign [$leaf_buffer getLocation] buffer_x buffer_y
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
