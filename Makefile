@@ -26,6 +26,9 @@ help:
 	@echo "make flat-timing  timing across the hierarchy at SS and FF (routed levels)"
 	@echo "make buffer-classes  inserted cells by the step that put them in"
 	@echo "make hold-classes  the flow's hold slack against the sign-off's, by endpoint class"
+	@echo "make spare-report  spare cells, their reach to the counters and the metal revision pairs (SPARE_STAGE=, REVISION=)"
+	@echo "make spare-report-faults  the spare report on damaged layout copies, each of which must fail"
+	@echo "make spare-report-lane-check  the lane's spare report and its fault runs on the placed lane, as CI runs them"
 	@echo "make bumps        regenerate the top's supply feed points"
 	@echo "make release-1.0-floorplans  release 1.0's floorplans from its commit, for the frozen checks"
 	@echo "make signoff      both levels to GDS, the sign-off command and the own checks"
@@ -118,7 +121,7 @@ signoff-top: signoff-lane top-final $(FROZEN_TOP_START)
 
 # The own checks read the routed layouts, so they follow the top's sign-off.
 signoff-revision: signoff-top reset-xcheck
-	$(MAKE) --no-print-directory top-scan flat-timing check-floorplan-top
+	$(MAKE) --no-print-directory top-scan flat-timing check-floorplan-top spare-report
 	$(MAKE) --no-print-directory check-targets TARGETS_STAGE=6_final
 
 signoff:
@@ -127,6 +130,6 @@ signoff:
 	done
 	$(MAKE) --no-print-directory handoff REVISIONS="$(REVISIONS)"
 
-ci: tools-present test reset-xcheck mutant-tests bench bench-coalesce coalesce-wrap lane-place lane-prove early-lane top-synth early-top check-floorplan
+ci: tools-present test reset-xcheck mutant-tests bench bench-coalesce coalesce-wrap lane-place spare-report-lane-check lane-prove early-lane top-synth early-top check-floorplan
 
 .PHONY: help cases test bench bench-coalesce readme-picture signoff signoff-revision signoff-lane signoff-top lane-gp early-lane early-top check-floorplan check-floorplan-top ci

@@ -1,4 +1,4 @@
-# Own checks: four-state reset simulation, targets, flat timing, buffer and hold classes
+# Own checks: four-state reset simulation, targets, flat timing, buffer and hold classes, spare cells
 
 ifndef TOP_DIR
 include $(dir $(lastword $(MAKEFILE_LIST)))../flow/top.mk
@@ -109,8 +109,115 @@ hold-classes:
 	$(call hold_classes,lane,$(LANE_RESULTS),$(MACRO_LIBERTY),$(MACRO_LIBERTY),$(LANE_SIGNOFF_DIR))
 	$(call hold_classes,top,$(TOP_RESULTS),$(LANE_VIEWS)/sge_lane_SS.lib,$(LANE_VIEWS)/sge_lane_FF.lib,$(TOP_SIGNOFF_DIR))
 
+# Spare cells and metal revision pairs against the plan of record
+# The fabric's settings are read from each level's flow, as the flow sees them
+# for the revision. Wires come from the SPEF at 6_final and from the placement
+# at any other stage.
+SPARE_STAGE ?= 6_final
+SPARE_LEVELS ?= lane top
+SPARE_DIR ?= $(OWN_CHECKS_DIR)/spares/$(SPARE_STAGE)
+SPARE_REACH ?= $(SPARE_DIR)/reach.txt
+SPARE_LANE_LAYOUT ?= $(LANE_RESULTS)/$(SPARE_STAGE).odb
+SPARE_TOP_LAYOUT ?= $(TOP_RESULTS)/$(SPARE_STAGE).odb
+SPARE_LANE_SPEF ?= $(if $(filter 6_final,$(SPARE_STAGE)),$(LANE_RESULTS)/6_final.spef)
+SPARE_TOP_SPEF ?= $(if $(filter 6_final,$(SPARE_STAGE)),$(TOP_RESULTS)/6_final.spef)
+SPARE_LANE_RECORD ?= $(LANE_REPORTS)/3_spares.rpt
+SPARE_TOP_RECORD ?= $(TOP_REPORTS)/3_spares.rpt
+SPARE_LANE_REPORT ?= $(SPARE_DIR)/sge_lane.rpt
+SPARE_TOP_REPORT ?= $(SPARE_DIR)/sge_top.rpt
+SPARE_PAIR_CELLS := TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H
+SPARE_FLOPS := SDFHx[1-4]_ASAP7_75t_*
+SPARE_LIBERTY := $(foreach vt,$(VT_FLAVOURS),$(call ss_liberty,$(vt)))
+
+# A level's flow setting in a recipe, $(call flow_setting,LANE_FLOW,NAME)
+flow_setting = $$($($(1)) print-$(2) | sed -n 's/^$(2): //p')
+
+# The reach table holds the drivers of the counters' saturation change: the
+# counter cluster's gates and the scan flops of every flavour.
+$(SPARE_REACH): FORCE
+	mkdir -p $(@D)
+	cluster="$(call flow_setting,LANE_FLOW,SPARE_COUNTER_CLUSTER)"; \
+	test -n "$$cluster" || { echo "spare-report: FAIL, the lane flow has no SPARE_COUNTER_CLUSTER"; exit 1; }; \
+	$(PYTHON) $(PROJECT_ROOT)/scripts/spare_reach.py --liberty $(call ss_liberty,LVT) \
+		$(foreach vt,SLVT RVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+		--masters $$(printf '%s %s\n' $$cluster | cut -d ' ' -f 1) '$(SPARE_FLOPS)' \
+		--sdc $(LANE_SDC) --rc $(PLATFORM_DIR)/setRC.tcl --output $@
+
+# $(call spare_report,LEVEL,FLOW,LAYOUT,SPEF,RECORD,SDC,EXTRA_LIBERTY,REPORT)
+spare_report = mkdir -p $(dir $(8)) && \
+	SPARE_LEVEL=$(1) SPARE_LAYOUT=$(3) SPARE_SPEF=$(4) SPARE_RECORD=$(5) SPARE_SDC=$(6) \
+	SPARE_LIBERTY='$(SPARE_LIBERTY) $(7)' SPARE_RC=$(PLATFORM_DIR)/setRC.tcl \
+	SPARE_REACH=$(SPARE_REACH) SPARE_OUTPUT=$(8) \
+	SPARE_COUNTER_GROUPS="$(call flow_setting,$(2),SPARE_COUNTER_GROUPS)" \
+	SPARE_COUNTER_CLUSTER="$(call flow_setting,$(2),SPARE_COUNTER_CLUSTER)" \
+	METAL_PAIR_NAME="$(call flow_setting,$(2),METAL_PAIR_NAME)" \
+	METAL_PAIR_BITS="$(call flow_setting,$(2),METAL_PAIR_BITS)" \
+	METAL_PAIR_CELLS='$(SPARE_PAIR_CELLS)' \
+	$(OPENROAD_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/scripts/spare_report.tcl \
+	> $(basename $(8)).log 2>&1; status=$$?; \
+	grep '^spare-report:' $(basename $(8)).log; \
+	test $$status -eq 0 -a -s $(8) || { grep -q '^spare-report:' $(basename $(8)).log || tail -n 5 $(basename $(8)).log; exit 1; }
+
+spare-report-lane: $(SPARE_REACH)
+	$(call spare_report,lane,LANE_FLOW,$(SPARE_LANE_LAYOUT),$(SPARE_LANE_SPEF),$(SPARE_LANE_RECORD),$(LANE_SDC),$(MACRO_LIBERTY),$(SPARE_LANE_REPORT))
+
+spare-report-top: $(SPARE_REACH)
+	$(call spare_report,top,TOP_FLOW,$(SPARE_TOP_LAYOUT),$(SPARE_TOP_SPEF),$(SPARE_TOP_RECORD),$(TOP_SDC),$(LANE_VIEWS)/sge_lane_SS.lib,$(SPARE_TOP_REPORT))
+
+spare-report: $(addprefix spare-report-,$(SPARE_LEVELS))
+
+# Fault runs: damaged copies of the layouts, each of which the report must fail
+# with its problem named. The lane loses its first planned spare gate, the
+# second has an input cut from its tie, the third NOR4 of the counter clusters
+# goes to the far corner of the core, and the top loses the tie-high cell of
+# revision bit 0.
+SPARE_FAULT_DIR ?= $(SPARE_DIR)/faults
+spare_gate = $$(awk '!/^\#/ && $$3 !~ /^TIE/ {if (++n == $(2)) {print $$2; exit}}' $(1))
+spare_counter_nor4 = $$(awk '$$1 ~ /_[ab]$$/ && $$3 ~ /^NOR4/ {if (++n == $(2)) {print $$2; exit}}' $(1))
+
+# $(call spare_fault,LAYOUT,KIND,INSTANCE,COPY)
+spare_fault = instance=$(3); \
+	SPARE_FAULT=$(2) SPARE_FAULT_INSTANCE="$$instance" SPARE_FAULT_LAYOUT=$(1) SPARE_FAULT_OUTPUT=$(4) \
+	$(OPENROAD_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/scripts/spare_fault.tcl > $(basename $(4)).log 2>&1 \
+	|| { tail -n 5 $(basename $(4)).log; exit 1; }; \
+	grep '^spare-fault:' $(basename $(4)).log
+
+# $(call spare_fault_run,LEVEL,COPY,EXPECTED), with the copy's name without its suffix
+spare_fault_run = level=$(if $(filter lane,$(1)),LANE,TOP); \
+	$(MAKE) --no-print-directory spare-report-$(1) SPARE_DIR=$(SPARE_DIR) \
+		SPARE_$${level}_LAYOUT=$(SPARE_FAULT_DIR)/$(2).odb SPARE_$${level}_REPORT=$(SPARE_FAULT_DIR)/$(2).rpt \
+		> $(SPARE_FAULT_DIR)/$(2).make.log 2>&1 \
+	&& { echo "spare-report-faults: FAIL, the report passed $(2)"; exit 1; }; \
+	grep '^spare-report: ' $(SPARE_FAULT_DIR)/$(2).make.log | grep -F -q -e "$(3)" \
+	|| { tail -n 20 $(SPARE_FAULT_DIR)/$(2).make.log; echo "spare-report-faults: FAIL, $(2) without '$(3)'"; exit 1; }; \
+	echo "spare-report-faults: $(2) fails with '$(3)'"
+
+spare-report-faults: $(SPARE_REACH)
+	rm -rf $(SPARE_FAULT_DIR)
+	mkdir -p $(SPARE_FAULT_DIR)
+	$(if $(filter lane,$(SPARE_LEVELS)), \
+	$(call spare_fault,$(SPARE_LANE_LAYOUT),delete,$(call spare_gate,$(SPARE_LANE_RECORD),1),$(SPARE_FAULT_DIR)/lane_deleted.odb) && \
+	$(call spare_fault_run,lane,lane_deleted,$$instance is missing))
+	$(if $(filter lane,$(SPARE_LEVELS)), \
+	$(call spare_fault,$(SPARE_LANE_LAYOUT),untie,$(call spare_gate,$(SPARE_LANE_RECORD),2),$(SPARE_FAULT_DIR)/lane_untied.odb) && \
+	$(call spare_fault_run,lane,lane_untied,$$instance/A is not tied))
+	$(if $(filter lane,$(SPARE_LEVELS)), \
+	$(call spare_fault,$(SPARE_LANE_LAYOUT),move,$(call spare_counter_nor4,$(SPARE_LANE_RECORD),3),$(SPARE_FAULT_DIR)/lane_moved.odb) && \
+	$(call spare_fault_run,lane,lane_moved,to $$instance is))
+	$(if $(filter top,$(SPARE_LEVELS)), \
+	$(call spare_fault,$(SPARE_TOP_LAYOUT),delete,"$$(printf "$(call flow_setting,TOP_FLOW,METAL_PAIR_NAME)" 0 high)",$(SPARE_FAULT_DIR)/top_pair.odb) && \
+	$(call spare_fault_run,top,top_pair,metal revision bit 0: no high cell $$instance))
+
+# CI runs the lane's report on the placed lane, as built and on its fault copies.
+spare-report-lane-check:
+	$(MAKE) --no-print-directory spare-report SPARE_LEVELS=lane SPARE_STAGE=3_place
+	$(MAKE) --no-print-directory spare-report-faults SPARE_LEVELS=lane SPARE_STAGE=3_place
+
 # Supply feed points for the top's IR-drop check
 bumps:
 	cd $(PROJECT_ROOT) && $(PYTHON) scripts/bump_sources.py --output signoff/sge_top.bumps.toml
 
-.PHONY: reset-xcheck check-targets flat-timing buffer-classes hold-classes bumps
+FORCE:
+
+.PHONY: reset-xcheck check-targets flat-timing buffer-classes hold-classes bumps \
+	spare-report spare-report-lane spare-report-top spare-report-faults spare-report-lane-check FORCE
