@@ -248,11 +248,16 @@ Offset                    Name       Type Reset        Fields
 ``0x000``                 CTRL       RW   0            [0] ENABLE, [1] RUNFORM
 ``0x004``                 LANE_MASK  RW   all ones     [N_LANES-1:0] lane enables
 ``0x008``                 STATUS     RO   (core)       See below
-``0x00C``                 REVISION   RO   0x00000100   Revision of the RTL (base)
+``0x00C``                 REVISION   RO   0x00000100   [31:8] RTL revision, [7:0] metal
 ``0x010``                 DROPS      RO   0 (core)     Segments dropped for their tdest
 ``0x014``                 SEL_ERRORS RO   0 (core)     Selection words that overran a batch
 ``0x100 + 0x20 L + 4 k``  lane L k   RO   0 (core)     Counter k of lane L, table below
 ========================= ========== ==== ============ ======================================
+
+``REVISION[31:8]`` is the RTL revision, 0x000001 in base and 0x000002 in
+coalesce. ``REVISION[7:0]`` is the metal revision, 0 in release 1.2 in both
+revisions, which a change in the metal layers alone can step. A host that
+only tells the run formats apart reads bits 31 to 8.
 
 Writes honour ``apb_pstrb``. ``STATUS`` fields:
 
