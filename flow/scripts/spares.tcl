@@ -61,8 +61,9 @@ namespace eval ::spares {
     return 0
   }
 
-  # One cluster with its tie cells at (x, y), in database units; returns its cell count.
-  proc build_cluster {block record cluster cluster_masters x y} {
+  # One cluster with its tie cells at (x, y), in database units; returns its
+  # cell count. Places, if given, are (x y) pairs for the cluster's NOR4s.
+  proc build_cluster {block record cluster cluster_masters x y {nor4_places {}}} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set tielo_master [master TIELOx1_ASAP7_75t_L]
     set tiehi_master [master TIEHIx1_ASAP7_75t_L]
@@ -85,6 +86,11 @@ namespace eval ::spares {
           incr cy $row_height
         }
         set name spare_${cluster}_[short_name [$cell_master getName]]_$k
+        if {[string match NOR4* [$cell_master getName]] && $k < [llength $nor4_places]} {
+          lassign [lindex $nor4_places $k] place_x place_y
+          lappend members [make $block $name $cell_master $place_x $place_y]
+          continue
+        }
         lappend members [make $block $name $cell_master [expr {$x + $cx}] [expr {$y + $cy}]]
         incr cx [$cell_master getWidth]
       }
@@ -125,6 +131,42 @@ namespace eval ::spares {
         [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     }
     return [llength $members]
+  }
+
+  # Points (x y) split in two equal halves: first along the longer side of
+  # their spread, then a few rounds that give each point to the nearer of the
+  # two centres, which keeps a half compact where the points form an L.
+  proc split_points {points} {
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set middle [expr {[llength $sorted] / 2}]
+    set first [lrange $sorted 0 [expr {$middle - 1}]]
+    set second [lrange $sorted $middle end]
+    for {set round 0} {$round < 8} {incr round} {
+      lassign [centre_of $first] first_x first_y
+      lassign [centre_of $second] second_x second_y
+      set keyed {}
+      foreach point [concat $first $second] {
+        lassign $point x y
+        lappend keyed [list [expr {abs($x - $first_x) + abs($y - $first_y) - abs($x - $second_x) - abs($y - $second_y)}] $point]
+      }
+      set keyed [lsort -integer -index 0 $keyed]
+      set first [lmap entry [lrange $keyed 0 [expr {$middle - 1}]] {lindex $entry 1}]
+      set second [lmap entry [lrange $keyed $middle end] {lindex $entry 1}]
+    }
+    list $first $second
+  }
+
+  proc centre_of {points} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
   }
 
   proc make_all {} {
@@ -183,8 +225,7 @@ namespace eval ::spares {
 
     # Counter clusters
     # A counter's flops are split in two halves along the longer side of
-    # their spread, and each half gets a cluster at its centre, so that every
-    # NOR4 of the change lies within reach of the four flops it takes.
+    # their spread, and each half gets a cluster at its centre.
     set counter_masters {}
     foreach {name count} $::env(SPARE_COUNTER_CLUSTER) {
       lappend counter_masters [master $name] $count
@@ -200,19 +241,22 @@ namespace eval ::spares {
       if {[llength $points] != 32} {
         error "spares.tcl: counter group $group ($prefix) has [llength $points] flops, not 32"
       }
-      set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-      set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-      set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-      set sorted [lsort -integer -index $axis $points]
-      foreach half {a b} part [list [lrange $sorted 0 15] [lrange $sorted 16 end]] {
-        set sum_x 0
-        set sum_y 0
-        foreach point $part {
-          incr sum_x [lindex $point 0]
-          incr sum_y [lindex $point 1]
+      foreach half {a b} part [split_points $points] {
+        # Each NOR4 goes to the centre of four of the half's flops, split the
+        # same way, so that a flop set apart from the rest stays within reach.
+        set nor4_places {}
+        foreach pair [split_points $part] {
+          foreach quad [split_points $pair] {
+            lappend nor4_places [centre_of $quad]
+          }
         }
-        incr made [build_cluster $block $record ${group}_$half $counter_masters \
-          [expr {$sum_x / 16}] [expr {$sum_y / 16}]]
+        # The rest of the cluster goes to the middle of the NOR4s' spread,
+        # which keeps the farthest NOR4 nearest to the NAND4.
+        set nor4_xs [lsort -integer [lmap place $nor4_places {lindex $place 0}]]
+        set nor4_ys [lsort -integer [lmap place $nor4_places {lindex $place 1}]]
+        set half_x [expr {([lindex $nor4_xs 0] + [lindex $nor4_xs end]) / 2}]
+        set half_y [expr {([lindex $nor4_ys 0] + [lindex $nor4_ys end]) / 2}]
+        incr made [build_cluster $block $record ${group}_$half $counter_masters $half_x $half_y $nor4_places]
         incr clusters
       }
     }
