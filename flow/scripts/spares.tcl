@@ -169,6 +169,12 @@ namespace eval ::spares {
     list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
   }
 
+  proc middle_of {points} {
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    list [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+  }
+
   proc make_all {} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -242,20 +248,18 @@ namespace eval ::spares {
         error "spares.tcl: counter group $group ($prefix) has [llength $points] flops, not 32"
       }
       foreach half {a b} part [split_points $points] {
-        # Each NOR4 goes to the centre of four of the half's flops, split the
-        # same way, so that a flop set apart from the rest stays within reach.
+        # Each NOR4 goes to the middle of the spread of four of the half's
+        # flops, split the same way, so that a flop set apart from the rest
+        # stays within reach.
         set nor4_places {}
         foreach pair [split_points $part] {
           foreach quad [split_points $pair] {
-            lappend nor4_places [centre_of $quad]
+            lappend nor4_places [middle_of $quad]
           }
         }
         # The rest of the cluster goes to the middle of the NOR4s' spread,
         # which keeps the farthest NOR4 nearest to the NAND4.
-        set nor4_xs [lsort -integer [lmap place $nor4_places {lindex $place 0}]]
-        set nor4_ys [lsort -integer [lmap place $nor4_places {lindex $place 1}]]
-        set half_x [expr {([lindex $nor4_xs 0] + [lindex $nor4_xs end]) / 2}]
-        set half_y [expr {([lindex $nor4_ys 0] + [lindex $nor4_ys end]) / 2}]
+        lassign [middle_of $nor4_places] half_x half_y
         incr made [build_cluster $block $record ${group}_$half $counter_masters $half_x $half_y $nor4_places]
         incr clusters
       }
