@@ -34,6 +34,7 @@
     "files": [
       "rtl/sge_reset_bypass.sv",
       "rtl/sge_reset_sync.sv",
+      "rtl/sge_count_enable.sv",
       "rtl/sge_seg_in.sv",
       "rtl/sge_sel_decode.sv",
       "rtl/sge_gather.sv",

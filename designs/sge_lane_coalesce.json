@@ -34,6 +34,7 @@
     "files": [
       "build/coalesce/tree/rtl/sge_reset_bypass.sv",
       "build/coalesce/tree/rtl/sge_reset_sync.sv",
+      "build/coalesce/tree/rtl/sge_count_enable.sv",
       "build/coalesce/tree/rtl/sge_seg_in.sv",
       "build/coalesce/tree/rtl/sge_sel_decode.sv",
       "build/coalesce/tree/rtl/sge_gather.sv",

@@ -18,6 +18,7 @@
     "build/coalesce/tree/rtl/sge_lane.sv",
     "build/coalesce/tree/rtl/sge_reset_bypass.sv",
     "build/coalesce/tree/rtl/sge_reset_sync.sv",
+    "build/coalesce/tree/rtl/sge_count_enable.sv",
     "build/coalesce/tree/rtl/sge_seg_in.sv",
     "build/coalesce/tree/rtl/sge_sel_decode.sv",
     "build/coalesce/tree/rtl/sge_gather.sv",

@@ -328,13 +328,23 @@ module sge_seg_in
   end
 
   // Drops and activity
+  logic drop_request;
+  logic drop_enable;
+
+  assign drop_request = steer && !in_segment && header_drop;
+
+  sge_count_enable u_drop_enable (
+    .request (drop_request),
+    .enable  (drop_enable)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drops <= '0;
       beat_steered <= 1'b0;
     end else begin
       beat_steered <= steer;
-      if (steer && !in_segment && header_drop) begin
+      if (drop_enable) begin
         drops <= drops + 1'b1;
       end
     end

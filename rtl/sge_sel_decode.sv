@@ -198,10 +198,29 @@ module sge_sel_decode
   assign entry_free = !entry_valid || send;
   assign word_taken = word_valid && !end_pending && entry_free;
 
+  // An overrun is counted only with a word taken, which never happens while the end entry is
+  // pending.
+  logic error_request;
+  logic error_enable;
+
+  assign error_request = word_taken && overrun;
+
+  sge_count_enable u_error_enable (
+    .request (error_request),
+    .enable  (error_enable)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      errors <= '0;
+    end else if (error_enable) begin
+      errors <= errors + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cursor <= '0;
-      errors <= '0;
       end_pending <= 1'b0;
       entry_valid <= 1'b0;
       entry_lo <= '0;
@@ -219,7 +238,6 @@ module sge_sel_decode
         entry_last <= 1'b1;
       end else if (word_taken) begin
         cursor <= cursor_next;
-        errors <= errors + 32'(overrun);
         if (range_nonempty) begin
           end_pending <= word_last;
           entry_valid <= 1'b1;
