@@ -29,6 +29,7 @@ MODELS = [
     "tb/cells/ICGx1_ASAP7_75t_R.sv",
     "tb/cells/INVx1_ASAP7_75t_R.sv",
     "tb/cells/NAND2x1_ASAP7_75t_R.sv",
+    "scripts/cells/BUFx2_ASAP7_75t_R.sv",
     "scripts/cells/TIEHIx1_ASAP7_75t_R.sv",
     "scripts/cells/TIELOx1_ASAP7_75t_R.sv",
 ]
