@@ -45,6 +45,8 @@ export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/lanes.tcl
 export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/pre_floorplan.tcl
 export METAL_PAIR_NAME = u_regs.g_metal_revision[%d].u_bit.u_tie_%s
 export METAL_PAIR_BITS = 8
+# So are the count enables of DROPS and SEL_ERRORS.
+export KEPT_CELLS = u_seg_in.u_drop_enable.u_cell u_sel_decode.u_error_enable.u_cell
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/post_floorplan.tcl
 export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 # A later revision takes its pins from the base floorplan (BASE_FLOORPLAN) and
