@@ -5,6 +5,7 @@ include flow/release.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include eco/coalesce/coalesce.mk
+include flow/eco_trial.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -19,6 +20,7 @@ help:
 	@echo "make bench        testbench, coverage and mutants on the RTL through the sign-off command"
 	@echo "make bench-coalesce  the coalesce revision's testbench and coverage on its patched RTL"
 	@echo "make coalesce-wrap  the coalesce revision's MERGES counter preset near its wrap and read over APB"
+	@echo "make eco-trial    the saturating batch counter wired from spares on the routed lane (ECO_START_RESULTS=folder)"
 	@echo "make lane-place   lane partition through placement"
 	@echo "make top-place    top level through placement, lanes as blocks"
 	@echo "make reset-xcheck  four-state check that no control output is unknown after reset"
