@@ -16,7 +16,9 @@ to C9 by reviewers who had no part in the change and had only the
 requirements, the plan's section Revisions and the Interface specification.
 Cases A1 to A5 come from the review of the area and power recovery plan of
 release 1.1, by one reviewer who had the requirements, the plan, the run
-records and the configurations. Every case was accepted, and the plan, the Interface specification, the RTL or the scripts
+records and the configurations. Cases B1 to B5 come from the review of the
+spare-cell and metal-only change plan of release 1.2, by one reviewer who had
+the requirements, the plan, the released RTL, flow and run records. Every case was accepted, and the plan, the Interface specification, the RTL or the scripts
 now carry the fix.
 
 The last column names what covers each case. A bench run that is named
@@ -488,3 +490,64 @@ as in the plan's section Verification.
      - No own comparison. The sign-off's frozen check runs against release
        1.0's floorplans, which make builds from that release's commit.
      - Frozen check of both base levels in r18, on a fresh clone
+   * - B1
+     - High
+     - A spare scan flop made after the lane's stitch is counted by the
+       restitch after the tree, which requires every scan flop on the four
+       chains, and the tree stage stops. One made before the stitch joins a
+       chain with its clock tied, and the top's stitch stops on a flop
+       clocked from nothing.
+     - No spare flop. The next change needs no state, and a flop added later
+       would hang on a leaf of the built tree that a metal-only change cannot
+       rebalance (plan, section Spare cells and metal-only changes). Spares
+       are made after the stitch and hold only gates and tie cells.
+     - Tree stage and scan shift simulation of both levels in both revisions
+       with the fabric in, r19
+   * - B2
+     - High
+     - The floorplan's tie fanout repair gives the ``REVISION`` bit's load a
+       new tie and deletes the tie in use, and deletes the unused tie of each
+       pair outright. ``REVISION`` still reads 0x100 and 0x200, so every check
+       passes, but stepping a bit later needs a tie cell that is not there.
+     - Both cells of each pair are instantiated in the RTL, made dont_touch by
+       name in the floorplan's first step and placed side by side, FIRM,
+       after global placement. The spare report checks each pair in the
+       routed database and fails when a cell is missing.
+     - Spare report on the routed 1.2 layouts of both revisions in r19; its
+       fault run with bit 0's tie-high cell deleted fails, r19
+   * - B3
+     - High
+     - The kit's flops give only QN, so all-ones of a counter is 8 NOR4, 2
+       NAND4 and a NOR2 on QN. A mix counted on Q carries 24 NOR4 where a
+       base lane needs 48, and NOR4xp25 reaches the slew limit at SS at about
+       3 fF, some 8 um of wire.
+     - The mix is counted on QN (112 NOR4 and 28 NAND4 in a base lane) with
+       every 4-input spare in xp75. Reach is worked out per driver from its SS
+       slew at the 150 ps limit and 0.295 fF/um of wire, and the spare report
+       holds every wire of each counter's change to it, with twice the change
+       within reach of each counter and all counters at once.
+     - Spare report distances in r19; the trial's electrical and slack
+       checks in r20
+   * - B4
+     - Medium
+     - A trial judged by the frozen check alone passes a spare NOR4 routed
+       12 um to its load or wired on the wrong sense of QN, and the later
+       change fails electrical or equivalence where no cell may change.
+     - The trial has its own configuration, with the resynthesized
+       one-counter RTL as the synthesized netlist, and runs frozen, equiv,
+       rtl, routing, electrical, slack, parasitics, DRC and LVS. Antenna is
+       not applicable in this kit. The route time is recorded.
+     - Trial record r20: every check passes, route 2.1 s
+   * - B5
+     - Medium
+     - The top's synthesis and floorplan depend on the lane's views and its
+       GDS on the lane's GDS, so an ECO'd lane written in the 1.2 lane's
+       paths makes the 1.2 top out of date. Make rebuilds it on the new
+       lane, the top ECO's frozen start is no longer the released top, and
+       1.2's hand-off is overwritten.
+     - The metal-only change is a flow variant of its own with its own build
+       folder and lane views, which its top reads (plan, section Spare cells
+       and metal-only changes). The trial writes only into its own folder
+       and sums the released lane's outputs and views before and after.
+     - r20 for the lane (13 files unchanged); the top part stands for the
+       release run of the metal-only change

@@ -656,9 +656,31 @@ What remains is structural:
 - The router's noise repair buffers about 5,500 nets into and over the lanes
   against switching neighbours. We keep it, because sign-off's timing has no
   crosstalk in it, and turning it off broke the slew limit on 7 pins (r11).
-- The top's hold buffers (2,800) sit on the gather's entry bits behind the
-  lanes' outputs and on the segment input, whose endpoints miss hold at FF by
-  more than any margin, so the margin per class (r17) changed little there.
+- The top's hold buffers (2,823 in release 1.1, 2,196 in 1.0) sit on the
+  gather's entry bits behind the lanes' outputs and on the segment input.
+  Nearly all come from the hold repair at global route, which does not stop
+  at the 10 ps margin. It pads every entry that a lane feeds up to about
+  40 ps at FF, although before it runs no such entry is below 18 ps. The
+  count therefore follows how far each lane's clock pin leads the entry
+  flops of its hop, and the margin per class (r17) changed little.
+
+The rise from 2,196 to 2,823 in release 1.1 has that cause. Of the 627 more
+buffers, 495 sit on the gather's entry bits and 52 on the lanes' status
+words. The top's netlist, floorplan and pins are unchanged, and only the
+lanes' timing views differ. Their clock-to-output arcs came out 1.7 ps later
+on average, so they are not the cause. The views moved the placement and
+with it the top's clock tree. In release 1.0 the tree put lane 3 alone about
+25 ps further ahead of its hop than the other lanes, so only its entries were
+padded (923 entries, 830 buffers, one buffer on each of lane 3's output wires
+serving both entries of the skid buffer). In release 1.1 the tree was as well
+balanced on the placement estimates, but on the global routes lanes 0 to 3
+came out 11 to 19 ps further ahead of their hops than release 1.0's other
+lanes. Both lanes of hops 0 and 1 then needed delay, and the repair put it
+behind the entry multiplexers, one buffer or more per entry bit (1,000
+entries, 1,298 buffers). The other 80 are spread over the segment input, the
+scan links, the selection decoder and the resets. These figures are the
+flow's own at global route, from both releases rebuilt at their commits; we
+did not build a top on views that differ in the clock path alone.
 
 Without any repair cell (setup, slew and hold), the six lanes and the top
 would place about 6 x 30,650 + 26,220, or about 210,100 cells as of release
@@ -816,6 +838,255 @@ them):
   0xFFFFFFFE, so that it wraps, each read over APB (``make coalesce-wrap``,
   run in CI).
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 both levels carry spare gates, and ``REVISION[7:0]`` is a
+metal revision that the metal layers alone can step. A metal-only change keeps
+every cell, fill cell and tap where it is, and the power grid with its straps
+and vias. It changes signal routing only, which means reconnecting spare gates
+and tie cells and routing the nets that it touches. The sign-off's
+``[frozen]`` check with ``base_layers`` against the released layout holds a
+change to that.
+
+The next change
+~~~~~~~~~~~~~~~
+
+The next change makes every status counter saturate at 0xFFFFFFFF instead of
+wrapping: the lane's six counters, ``MERGES`` in the coalesce lane, and
+``DROPS`` and ``SEL_ERRORS`` at the top. The metal field of ``REVISION``
+steps to 0x01 with it.
+
+The kit's flops give only QN, so a counter's all-ones state is found on QN,
+where it reads all zeros. For each 32-bit counter:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Gate
+     - Count
+     - Function
+   * - NOR4
+     - 8
+     - 1 when its four bits are all ones (four QN each)
+   * - NAND4
+     - 2
+     - 0 when its 16 bits are all ones
+   * - NOR2
+     - 1
+     - ``saturated``, 1 when all 32 bits are ones
+   * - Enable gate
+     - 1 or 2
+     - stops the increment while ``saturated`` is 1 (table below)
+   * - BUFx4
+     - 0 to 2
+     - only if the gated enable must reach the 32 bits itself
+
+Where the increment enters a counter decides the last gate. Each lane
+counter takes its event from a flop's QN, active low, so an OR2 of that net
+and ``saturated`` replaces it at the counter's loads, and the other loads of
+the flop stay. At the top, synthesis had spread the increment of
+``SEL_ERRORS`` over 16 nets from 9 shared gates, which no few gates could
+stop. ``DROPS`` and ``SEL_ERRORS`` therefore take their increment through a
+buffer cell that synthesis and layout keep (``sge_count_enable``, found by
+name and dont_touch from the floorplan's first step). There an OR2 of the two
+NAND4 outputs gives not-saturated in place of the NOR2, and an AND2 of it and
+the request feeds the buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Counter
+     - Increment as built (synthesized netlists)
+     - Gates after the NAND4s
+   * - Lane ``SEGMENTS``
+     - QN of the intake's event flop, and an inverter of it
+     - NOR2, OR2, INV
+   * - Lane ``INTERSECTIONS``, ``OUT_BEATS``, ``ERRORS``, ``CLASHES``,
+       ``BATCHES``, coalesce ``MERGES``
+     - QN of the unit's event flop
+     - NOR2, OR2
+   * - Top ``DROPS``, ``SEL_ERRORS``
+     - Kept buffer cell
+     - OR2, AND2
+
+Timing repair can reshape these nets in the routed layout (in one trial
+layout ``INTERSECTIONS`` took its event through a buffer that also drives a
+scan input), so the next change reads the gate list from the released
+database.
+
+Spare mix
+~~~~~~~~~
+
+Spares are made after the first global placement, once the chains are
+stitched, in two kinds of cluster. A counter cluster sits at the centre of
+each counter's flops and holds that counter's change once. Grid clusters lie
+on a fixed pitch wherever standard cells are placed: over the whole lane
+outside its macros (26 x 22 um), and in the top's spine and channels (36 x 36
+um). Each cluster ties its gates' inputs to TIELO cells of its own, 24 inputs
+to a cell against the constraints' fanout limit of 32, and has one TIEHI cell
+with its output open for a change that needs a constant 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 15 13 13 12
+
+   * - Cell (LVT)
+     - Grid cluster
+     - Counter cluster
+     - Lane base
+     - Lane coalesce
+     - Top
+   * - NOR4xp75
+     - 4
+     - 4
+     - 112
+     - 120
+     - 120
+   * - NAND4xp75
+     - 1
+     - 1
+     - 28
+     - 30
+     - 30
+   * - NOR2x2, NAND2x2, AND2x2, OR2x2, INVx2 (each)
+     - 1
+     - 1
+     - 28
+     - 30
+     - 30
+   * - BUFx4
+     - 2
+     - 1
+     - 44
+     - 46
+     - 56
+   * - AOI21x1, OAI21x1 (each)
+     - 1
+     - 0
+     - 16
+     - 16
+     - 26
+   * - TIELOx1 / TIEHIx1
+     - 2 / 1
+     - 2 / 1
+     - 56 / 28
+     - 60 / 30
+     - 60 / 30
+   * - Clusters (grid + counter)
+     -
+     -
+     - 16 + 12
+     - 16 + 14
+     - 26 + 4
+   * - Cells
+     - 17
+     - 14
+     - 440
+     - 468
+     - 498
+
+A counter's change needs 8 NOR4, 2 NAND4, a NOR2 and one gate, so the base
+lane's six counters need 48 NOR4 and 12 NAND4 at once and the top's two need
+16 and 4.
+
+The choices behind the mix:
+
+- Every spare is LVT, the base flavour, like the logic that it will join. SLVT
+  would multiply the idle leakage, and RVT would shorten the reach.
+- NOR4 and NAND4 exist only as xp25 and xp75, and xp25 reaches the 150 ps
+  slew limit at SS at about 3 fF. All 4-input spares are xp75, and the
+  2-input gates, inverters and buffers are x2 or x4.
+- NOR4 outnumber NAND4 four to one, as in the change.
+- Each counter group finds at least twice its change within reach: its own
+  counter cluster, the counter clusters of the counters placed beside it and
+  the nearest grid clusters. The spare report checks this per group and for
+  all groups of a level together.
+- The spares add about 1.1% to each level's cells as placed (table above).
+
+A driver's reach is the length of wire that it can add before its output
+slew at SS reaches the constraints' limit of 150 ps, with its present load
+and the new input pin counted. We take an input slew at the limit, and 0.295 fF/um of wire, 1.7 times the
+platform's signal estimate, since the routed spine links read 0.29 fF/um
+(r17). The spare report computes the reach of each wire of the change from
+these figures (``scripts/spare_reach.py``), with the counter flops' present
+load read from the routed SPEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 20 25
+
+   * - Driver
+     - Load at 150 ps (fF)
+     - Next pin (fF)
+     - Reach (um)
+   * - SDFHx1, LVT / RVT
+     - 12.2 / 9.7
+     - 1.44 (NOR4)
+     - 36 / 28, less the present load
+   * - NOR4xp75
+     - 7.1
+     - 1.43 (NAND4)
+     - 19
+   * - NAND4xp75
+     - 11.7
+     - 1.99 (NOR2)
+     - 33
+   * - NOR2x2
+     - 20.9
+     - 0.51 (AND2, OR2)
+     - 69
+   * - AND2x2, OR2x2
+     - 24.8
+     - 1.05 (two BUFx4)
+     - 81
+   * - BUFx4
+     - 48.7
+     - about 10 (16 flop inputs)
+     - 131
+
+No spare flop is placed. The next change needs no state, and a flop added
+later would have to hang on a leaf net of the built clock tree, whose skew and
+hold padding a metal-only change cannot rebalance. A non-scan flop would also
+sit outside every chain and untested, and a dont_touch flop stops the tree
+builder, so repairs could resize or remove it. A later change that needs
+state gets it from a base-layer revision.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Each bit of ``REVISION[7:0]`` is the output of a tie-low cell with a tie-high
+cell beside it whose output is open (``sge_metal_bit``, instances
+``u_regs.g_metal_revision[N].u_bit.u_tie_low`` and ``u_tie_high``). A
+metal-only change sets a bit by moving its net from the low cell to the high
+one. The floorplan's first step makes both cells dont_touch by name, because
+the floorplan otherwise removes the open tie-high cell as dead logic and its
+tie fanout repair gives the bit's load a new tie cell. After global placement
+each pair goes onto free sites of the row nearest its loads, side by side and
+FIRM, so that no later placement step separates them. ``REVISION`` still
+reads 0x00000100 in base and 0x00000200 in coalesce.
+
+Stage layout of the next change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change is a flow variant of its own with its own build folder.
+Its lane stage starts from a copy of the released lane's ``6_final.odb``,
+reconnects spares, routes the touched nets incrementally and writes its own
+final database, GDS and lane views into that folder. Its top stage starts from
+the released top's ``6_final.odb`` and reads those views. The released folders
+are only read, so make never rebuilds the released top or its hand-off on the
+changed lane, and their checksums before and after the change show it. Each
+changed level has its own sign-off configuration whose ``[frozen]`` start is
+the released layout, with ``base_layers``, ``pins`` and ``outline`` kept.
+
+The spare report (``make spare-report``) lists every spare by cluster, type
+and place, and for each counter group the distances along the new path and
+the spares within reach. It fails when a spare made at placement or a
+revision tie pair is missing from the routed database, or when a group has
+less than twice its change within reach.
+
 Limits and configuration
 ------------------------
 
@@ -946,6 +1217,12 @@ LVS. Our own scripts cover the rest:
        sides and layers, macro orientation, keep-outs, routing layers,
        chains and their domains, the top's aspect ratio
      - As this plan
+   * - Spare report
+     - Every spare made at placement, in the routed layout, tied and open as
+       made; each counter's saturation change assigned to spares by place;
+       the revision's tie pairs
+     - Every wire of the change within its driver's reach, twice the change
+       within reach of each counter and all counters at once
 
 Every landing runs the lock, design and bench checks, the flow through global
 placement with the early sign-off of each level, and the equivalence of that
