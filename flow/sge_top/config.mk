@@ -87,10 +87,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(TOP_SDC)
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30
 export HOLD_SLACK_MARGIN = 10
-# Routed wires came out a few percent slower than the estimates that the
-# repairs at placement and global route work from, and one net then broke the
-# slew limit by 5%, so those repairs keep 10% of each limit in hand.
-export SLEW_MARGIN = 10
+# Routed wires came out slower than the estimates that the repairs at
+# placement and global route work from. With 10% of each limit in hand the
+# test_mode net to the reset bypasses still reached 160 ps at SS against
+# 150 (release 1.2's first run), so those repairs keep 20%.
+export SLEW_MARGIN = 20
 # Setup repair at global route would otherwise take out the hold buffers that
 # the tree step put in, and hold repair then put in several times as many.
 export SKIP_BUFFER_REMOVAL = 1
