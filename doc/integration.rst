@@ -10,14 +10,22 @@ views of each revision after ``make signoff`` has passed.
 Releases
 --------
 
+Release 1.2 takes the place of release 1.1 in the same way. Its netlists and
+GDS hold spare gates and tie cells, named ``spare_*``, with their inputs tied
+low and their outputs open, and the metal revision's tie cells
+(``u_regs.g_metal_revision[N].u_bit``). Netlist processing at the chip level
+must keep them, since a later change in the metal layers alone wires them.
+``REVISION[7:0]`` is the metal revision, 0 in release 1.2, and a host that
+tells the revisions apart reads ``REVISION[31:8]``.
+
 Release 1.1 takes the place of release 1.0 without a change in the chip: the
 outline, pins, pin order, supply pins, clocks and port budgets are the same,
 and the base sign-offs check pins, pin order and outline against release
 1.0's floorplans. The layouts inside are new, so the GDS, netlists, SPEF,
 LEF obstructions and Liberty views must all be taken from the same release.
-The top's clock insertion at SS is 451 ps in base (425 ps in 1.0), which
-moves the port budgets by the difference where the chip's tree delivers
-``clk`` early by the insertion.
+The top's clock insertion at SS is 450 ps in base in release 1.2 (451 ps
+in 1.1, 425 ps in 1.0), which moves the port budgets by the difference
+where the chip's tree delivers ``clk`` early by the insertion.
 
 Choosing a revision
 -------------------
@@ -164,7 +172,7 @@ Power
 VDD and VSS come in on M9 straps 1.6 um wide at a 5.4 um pitch. The sign-off
 fed each rail from bumps on a 50 um pitch in five rows, VSS 25 um east of
 VDD, each bump a row of points on the M9 straps under its 16 um pad. At the
-workload's 233 mW (36 mW a lane, most of it in the SRAM models) the worst
-static drop is 1.71% on VDD in the top and 0.46% in a lane, 2.17% together
-against 3% (r18). The coalesce revision, at 231 mW from its run-form
-workload, gives the same figures (r18). Other bump positions need a new drop analysis.
+workload's 232 mW (36 mW a lane, most of it in the SRAM models) the worst
+static drop is 1.70% on VDD in the top and 0.46% in a lane, 2.16% together
+against 3% (r19). The coalesce revision, at 231 mW from its run-form
+workload, gives 1.71% and 0.71%, 2.42% together (r19). Other bump positions need a new drop analysis.

@@ -1004,7 +1004,7 @@ The choices behind the mix:
   counter cluster, the counter clusters of the counters placed beside it and
   the nearest grid clusters. The spare report checks this per group and for
   all groups of a level together.
-- The spares add about 1.1% to each level's cells as placed (table above).
+- The spares add about 1.2% to each level's cells as placed (table above).
 
 A driver's reach is the length of wire that it can add before its output
 slew at SS reaches the constraints' limit of 150 ps, with its present load
@@ -1234,14 +1234,18 @@ Status
 ------
 
 Release 1.0 (r16) signed off both revisions at both levels. Release 1.1
-keeps its outlines and pins, with the lane's scan chains stitched along the
-built clock tree and its SRAMs clocked from higher in the tree (r17). A
-``make signoff`` from a fresh clone signed off the base lane and top and the
-coalesce lane, each base level with its pins held to release 1.0's
-floorplans, and stopped at the coalesce top, which had lost one port buffer.
-With that fixed, the coalesce top was rebuilt and signed off in the same
-clone, and ``signoff run --release`` passed at all four (r18). The figures
-below are the sign-off's, in ps:
+kept its outlines and pins, with the lane's scan chains stitched along the
+built clock tree and its SRAMs clocked from higher in the tree (r17, r18).
+Release 1.2 adds the spare cells, the metal revision field and the top's
+count-enable cells in the same outlines and pins. A ``make signoff`` from a
+fresh clone of its commit signed off both revisions at both levels, each
+base level with its pins held to release 1.0's floorplans, ran every own
+check including the spare report and wrote the hand-off of both revisions,
+and ``signoff run --release`` passed at all four (r19). A first run one
+commit earlier had stopped at the base top on the slew limit, which the top's
+repairs now meet with 20% in hand. The metal-only trial on the released lane
+passed every check that a metal-only change needs (r20). The figures below
+are the sign-off's, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1255,36 +1259,36 @@ below are the sign-off's, in ps:
      - Hold TT
      - Hold FF
    * - Lane, base
-     - +25.7
-     - +133.9
-     - +190.1
-     - +32.2
-     - +17.7
-     - +10.2
-   * - Top, base
-     - +21.4
-     - +109.2
-     - +151.2
-     - +31.2
-     - +20.9
-     - +9.5
-   * - Lane, coalesce
-     - +25.3
-     - +142.5
-     - +192.6
-     - +30.8
+     - +47.2
+     - +142.7
+     - +196.4
+     - +30.6
      - +17.2
-     - +9.3
+     - +8.3
+   * - Top, base
+     - +19.5
+     - +99.6
+     - +143.4
+     - +27.9
+     - +16.2
+     - +10.0
+   * - Lane, coalesce
+     - +23.9
+     - +140.3
+     - +197.7
+     - +30.6
+     - +16.9
+     - +9.7
    * - Top, coalesce
-     - +11.6
-     - +100.9
-     - +144.4
-     - +30.3
-     - +18.1
-     - +11.0
+     - +44.9
+     - +129.9
+     - +168.0
+     - +22.7
+     - +12.8
+     - +6.8
 
 Slacks are in ps and come from ``func``. In ``shift`` hold is the same, and
-setup has at least 0.63 ns to spare at the 10 ns shift clock. The base
+setup has at least 0.59 ns to spare at the 10 ns shift clock. The base
 testbench passes all twelve runs at both levels with 100% line and branch
 coverage. The mutant check catches 28 of 30 mutants in the lane and 26 of 30
 at the top. Of the seven that survive, three fail our own counter wrap and

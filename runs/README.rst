@@ -43,4 +43,11 @@ r18    top     sign-off pass  +21.4      0          +9.5      n/a      0        
 r18    lane    sign-off pass  +25.3      0          +9.3      n/a      0         37,877 5,509.5    ``4e5dcac``, coalesce
 r18    top     sign-off fail  n/a        n/a        n/a       n/a      0         n/a    n/a        ``4e5dcac``, coalesce
 r18    top     sign-off pass  +11.6      0          +11.0     n/a      0         44,167 5,776.4    ``71fe1b7``, coalesce
+r19    lane    sign-off pass  +47.2      0          +8.3      n/a      0         37,512 5,489.6    ``e04bfee``, first run
+r19    top     sign-off fail  +46.3      0          +4.9      n/a      0         45,411 5,915.7    ``e04bfee``, slew 160 ps
+r19    lane    sign-off pass  +47.2      0          +8.3      n/a      0         37,512 5,489.6    ``5765c36``, release 1.2
+r19    top     sign-off pass  +19.5      0          +10.0     n/a      0         41,791 5,661.3    ``5765c36``, release 1.2
+r19    lane    sign-off pass  +23.9      0          +9.7      n/a      0         38,589 5,581.3    ``5765c36``, coalesce
+r19    top     sign-off pass  +44.9      0          +6.8      n/a      0         44,182 5,840.4    ``5765c36``, coalesce
+r20    lane    ECO sign-off   +48.0      0          +8.0      n/a      0         37,512 n/a        metal-only trial, release lane
 ====== ======= ============== ========== ========== ========= ======== ========= ====== ========== ========================
