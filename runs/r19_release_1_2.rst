@@ -49,7 +49,7 @@ passed at each of the four, beside the run::
     SIGNOFF PASS sge_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS sge_top: 31 passed; not applicable: antenna, rebuilt, faults
     SIGNOFF PASS sge_lane_coalesce: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    @@TOPC_RELEASE@@
+    SIGNOFF PASS sge_top_coalesce: 31 passed; not applicable: antenna, rebuilt, faults
 
 Slack in ps, ``func``, from the sign-off (``shift`` has the same hold):
 
