@@ -5,6 +5,7 @@ include flow/release.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include eco/coalesce/coalesce.mk
+include eco/saturate/saturate.mk
 include flow/eco_trial.mk
 
 PYTHON ?= python3
