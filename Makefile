@@ -4,6 +4,7 @@ include flow/top.mk
 include flow/release.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/sums.mk
 include eco/coalesce/coalesce.mk
 include eco/saturate/saturate.mk
 include flow/eco_trial.mk
