@@ -3,11 +3,11 @@
 include flow/top.mk
 include flow/release.mk
 include scripts/checks.mk
+include flow/change.mk
 include flow/handoff.mk
 include flow/sums.mk
 include eco/coalesce/coalesce.mk
 include eco/saturate/saturate.mk
-include flow/eco_trial.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -22,7 +22,8 @@ help:
 	@echo "make bench        testbench, coverage and mutants on the RTL through the sign-off command"
 	@echo "make bench-coalesce  the coalesce revision's testbench and coverage on its patched RTL"
 	@echo "make coalesce-wrap  the coalesce revision's MERGES counter preset near its wrap and read over APB"
-	@echo "make eco-trial    the saturating batch counter wired from spares on the routed lane (ECO_START_RESULTS=folder)"
+	@echo "make saturate-tree  release 1.3's patched RTL and testbench, both revisions (saturate-patches writes the RTL patches)"
+	@echo "make change-layout REVISION=saturate|coalesce_saturate  release 1.3's metal-only change on the routed 1.2 layouts"
 	@echo "make lane-place   lane partition through placement"
 	@echo "make top-place    top level through placement, lanes as blocks"
 	@echo "make reset-xcheck  four-state check that no control output is unknown after reset"
@@ -35,7 +36,8 @@ help:
 	@echo "make spare-report-lane-check  the lane's spare report and its fault runs on the placed lane, as CI runs them"
 	@echo "make bumps        regenerate the top's supply feed points"
 	@echo "make release-1.0-floorplans  release 1.0's floorplans from its commit, for the frozen checks"
-	@echo "make signoff      both levels to GDS, the sign-off command and the own checks"
+	@echo "make release-sums-check RELEASE=1.2  the layouts in build/ against a release's committed sums (release-sums writes them)"
+	@echo "make -j4 signoff  1.2's layouts, the change, the sign-off command and the own checks at all four revisions, hand-off"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and constraints for chip integration"
 	@echo "make ci           what CI runs"
 
@@ -105,10 +107,14 @@ runs/img/sge_top_place.png runs/img/sge_top_final.png: runs/img/%.png: $(TOP_DIR
 
 readme-picture: runs/img/sge_lane_place.png runs/img/sge_top_place.png runs/img/sge_top_final.png
 
-# Sign-off from a clean checkout: for each revision, each level to GDS, the
-# sign-off command at the lane and then at the top (which needs the lane's
-# run), then the project's own checks, and at the end the hand-off of every
-# revision. Any failure stops the target with its reason.
+# Sign-off from a clean checkout
+# Release 1.2's layouts are built first, at both revisions, and checked against
+# their committed sums. The change's stage then makes release 1.3's layouts from
+# them. Each of the four revisions is then signed off on its own, the lane and
+# then the top (which needs the lane's run), followed by the project's own
+# checks, and at the end the hand-off of every revision is written. Any failure
+# stops the target with its reason. The revisions' sign-offs run side by side
+# under make -j4, each into its own log in build/.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
 SIGNOFF_FLAGS ?=
 
@@ -125,15 +131,29 @@ signoff-top: signoff-lane top-final $(FROZEN_TOP_START)
 
 # The own checks read the routed layouts, so they follow the top's sign-off.
 signoff-revision: signoff-top reset-xcheck
-	$(MAKE) --no-print-directory top-scan flat-timing check-floorplan-top spare-report
+	$(MAKE) --no-print-directory top-scan flat-timing check-floorplan-top spare-report $(REVISION_CHECKS)
 	$(MAKE) --no-print-directory check-targets TARGETS_STAGE=6_final
 
-signoff:
-	for revision in $(REVISIONS); do \
-		$(MAKE) --no-print-directory signoff-revision REVISION=$$revision || exit 1; \
+signoff-layouts: tools-present
+	for revision in $(RELEASE_REVISIONS); do \
+		$(MAKE) --no-print-directory lane-final lane-views top-final REVISION=$$revision || exit 1; \
 	done
-	$(MAKE) --no-print-directory handoff REVISIONS="$(REVISIONS)"
+	$(MAKE) --no-print-directory release-sums-check RELEASE=1.2
+	for revision in $(CHANGE_REVISIONS); do \
+		$(MAKE) --no-print-directory change-layout REVISION=$$revision || exit 1; \
+	done
+
+REVISION_SIGNOFFS := $(addprefix signoff-revision-,$(RELEASE_REVISIONS) $(CHANGE_REVISIONS))
+
+$(REVISION_SIGNOFFS): signoff-revision-%: | signoff-layouts
+	$(MAKE) --no-print-directory signoff-revision REVISION=$* > $(BUILD_DIR)/signoff-revision-$*.log 2>&1 \
+		|| { tail -n 30 $(BUILD_DIR)/signoff-revision-$*.log; echo "signoff: revision $* failed"; exit 1; }
+	grep -h '^SIGNOFF ' $(BUILD_DIR)/signoff-revision-$*.log
+
+signoff: $(REVISION_SIGNOFFS)
+	$(MAKE) --no-print-directory handoff REVISIONS="$(RELEASE_REVISIONS) $(CHANGE_REVISIONS)"
+	$(MAKE) --no-print-directory release-sums RELEASE=1.3 RELEASE_SUMS=$(BUILD_DIR)/release-1.3.sha256
 
 ci: tools-present test reset-xcheck mutant-tests bench bench-coalesce coalesce-wrap lane-place spare-report-lane-check lane-prove early-lane top-synth early-top check-floorplan
 
-.PHONY: help cases test bench bench-coalesce readme-picture signoff signoff-revision signoff-lane signoff-top lane-gp early-lane early-top check-floorplan check-floorplan-top ci
+.PHONY: help cases test bench bench-coalesce readme-picture signoff signoff-revision signoff-lane signoff-top signoff-layouts $(REVISION_SIGNOFFS) lane-gp early-lane early-top check-floorplan check-floorplan-top ci

@@ -248,16 +248,24 @@ Offset                    Name       Type Reset        Fields
 ``0x000``                 CTRL       RW   0            [0] ENABLE, [1] RUNFORM
 ``0x004``                 LANE_MASK  RW   all ones     [N_LANES-1:0] lane enables
 ``0x008``                 STATUS     RO   (core)       See below
-``0x00C``                 REVISION   RO   0x00000100   [31:8] RTL revision, [7:0] metal
+``0x00C``                 REVISION   RO   0x00000101   [31:8] RTL revision, [7:0] metal
 ``0x010``                 DROPS      RO   0 (core)     Segments dropped for their tdest
 ``0x014``                 SEL_ERRORS RO   0 (core)     Selection words that overran a batch
 ``0x100 + 0x20 L + 4 k``  lane L k   RO   0 (core)     Counter k of lane L, table below
 ========================= ========== ==== ============ ======================================
 
 ``REVISION[31:8]`` is the RTL revision, 0x000001 in base and 0x000002 in
-coalesce. ``REVISION[7:0]`` is the metal revision, 0 in release 1.2 in both
-revisions, which a change in the metal layers alone can step. A host that
-only tells the run formats apart reads bits 31 to 8.
+coalesce. ``REVISION[7:0]`` is the metal revision, which a change in the metal
+layers alone can step. It is 0 in releases 1.2 and earlier and 1 from release
+1.3, so ``REVISION`` reads 0x00000101 in base and 0x00000201 in coalesce. A
+host that only tells the run formats apart reads bits 31 to 8.
+
+================ ============== ==============================================
+Metal revision   First release  Change
+================ ============== ==============================================
+0                1.2            None (counters wrap)
+1                1.3            Every counter holds at all ones
+================ ============== ==============================================
 
 Writes honour ``apb_pstrb``. ``STATUS`` fields:
 
@@ -273,7 +281,12 @@ Bit   Name       Meaning
 15:8  MASK       LANE_MASK as the core applies it
 ===== ========== ==========================================================
 
-Lane counters, 32 bits, wrapping, cleared by a core reset:
+Every counter (``DROPS``, ``SEL_ERRORS`` and the lane counters) is 32 bits
+wide and cleared by a core reset. From metal revision 1 a counter that reaches
+0xFFFFFFFF holds there and ignores further events until a core reset clears
+it, after which it counts again from 0. A host that reads 0xFFFFFFFF knows
+that at least that many events occurred. In metal revision 0 the counters wrap
+to 0. Lane counters:
 
 === ============= ====================================================
 k   Name          Counts
@@ -433,9 +446,9 @@ included.
 Registers
 ~~~~~~~~~
 
-``REVISION`` reads 0x00000200. Each lane window has 7 counters, ``k`` = 0
-to 6, and ``k`` = 7 (offset 0x1C in the window, 0x11C for lane 0) is
-unmapped and ends with ``apb_pslverr``.
+``REVISION`` reads 0x00000201 (0x00000200 in metal revision 0). Each lane
+window has 7 counters, ``k`` = 0 to 6, and ``k`` = 7 (offset 0x1C in the
+window, 0x11C for lane 0) is unmapped and ends with ``apb_pslverr``.
 
 === ============= ====================================================
 k   Name          Counts
@@ -443,8 +456,9 @@ k   Name          Counts
 6   MERGES        Intersections merged into the record before them
 === ============= ====================================================
 
-``MERGES`` is 32 bits, wraps and is cleared by a core reset, as the other
-lane counters are. The lane gives it on ``sts_sel`` = 6.
+``MERGES`` is 32 bits, holds at all ones from metal revision 1 and is cleared
+by a core reset, as the other lane counters are. The lane gives it on
+``sts_sel`` = 6.
 
 Run format for the host
 ~~~~~~~~~~~~~~~~~~~~~~~
