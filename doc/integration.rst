@@ -10,6 +10,19 @@ views of each revision after ``make signoff`` has passed.
 Releases
 --------
 
+Release 1.3 is release 1.2 changed in the metal layers alone. Every cell,
+fill cell, tap, pin and the power grid stand where release 1.2 put them, and
+only signal routing differs, so the LEF of both levels is unchanged while the
+GDS, netlists, SPEF and Liberty views are new and must be taken together.
+Every status counter now holds at 0xFFFFFFFF instead of wrapping, and the
+metal revision ``REVISION[7:0]`` steps to 1. A host tells the releases apart
+by that field: 0x00000100 or 0x00000200 is release 1.2, 0x00000101 or
+0x00000201 is release 1.3. From release 1.3 a counter that reads 0xFFFFFFFF
+has seen at least 2^32 - 1 events and counts no further until a core reset,
+so a host that computes rates from two reads must treat that value as a
+lower bound, not as a count that wrapped. The spare gates that the change
+used are now ordinary logic in the netlist and keep their ``spare_*`` names.
+
 Release 1.2 takes the place of release 1.1 in the same way. Its netlists and
 GDS hold spare gates and tie cells, named ``spare_*``, with their inputs tied
 low and their outputs open, and the metal revision's tie cells
@@ -33,12 +46,13 @@ Choosing a revision
 The two revisions differ only in the run form of the output and in one
 register. In ``coalesce`` neighbouring run records of equal value within a
 segment are merged (except the segment's first record), each lane counts the
-merges in ``MERGES`` (lane counter 6), and ``REVISION`` reads 0x00000200
-instead of 0x00000100. Dense output, every port, every other register and
-the first-beat latency are the same. The Interface specification, section
-Coalesce revision, gives the record rule and the run format for the host.
-Take ``coalesce`` once the host query engine accepts the merged run format,
-and ``base`` until then. A host can tell the two apart by ``REVISION``.
+merges in ``MERGES`` (lane counter 6), and ``REVISION`` reads 0x00000201
+instead of 0x00000101 (release 1.3). Dense output, every port, every other
+register and the first-beat latency are the same. The Interface specification,
+section Coalesce revision, gives the record rule and the run format for the
+host. Take ``coalesce`` once the host query engine accepts the merged run
+format, and ``base`` until then. A host can tell the two apart by
+``REVISION``.
 
 ================================ ============================ ===========================
 Item                             base                         coalesce
@@ -49,7 +63,7 @@ Lane places in the top           As in the plan               Identical, checked
                                                               the base floorplan
 Clocks, budgets, constraints     As below                     Identical files
 Run records                      One per intersection         Equal neighbours merged
-``REVISION``                     0x00000100                   0x00000200
+``REVISION`` (1.3)               0x00000101                   0x00000201
 Lane counter 6 (``MERGES``)      Unmapped                     Merges of the lane
 ================================ ============================ ===========================
 
@@ -76,12 +90,14 @@ registers, for hold, and is part of the top's netlist and SPEF.
 Hand-off sets
 -------------
 
-Each revision is handed off as a set of its own, ``build/handoff/base`` and
-``build/handoff/coalesce``, with the folders ``top`` and ``lane`` and a
-``MANIFEST`` of SHA-256 checksums. ``make handoff`` builds the base set, and
-``make handoff REVISIONS="base coalesce"`` builds both. The coalesce set is
-taken from the coalesce layouts under ``build/coalesce``, which have the same
-folders as the base ones, so the two sets hold the same files.
+Each revision is handed off as a set of its own, with the folders ``top``
+and ``lane`` and a ``MANIFEST`` of SHA-256 checksums. Release 1.3's sets are
+``build/handoff/saturate`` (base) and ``build/handoff/coalesce_saturate``
+(coalesce), and release 1.2's stay beside them in ``build/handoff/base`` and
+``build/handoff/coalesce``. ``make -j4 signoff`` writes all four, and ``make
+handoff REVISIONS="saturate coalesce_saturate"`` writes release 1.3's alone.
+Every set is taken from layouts with the same folders, so the sets hold the
+same files.
 
 =========================================== ===================================
 File, in ``top`` (``lane`` alike)           Contents
