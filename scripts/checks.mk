@@ -126,6 +126,17 @@ SPARE_TOP_RECORD ?= $(TOP_REPORTS)/3_spares.rpt
 SPARE_LANE_REPORT ?= $(SPARE_DIR)/sge_lane.rpt
 SPARE_TOP_REPORT ?= $(SPARE_DIR)/sge_top.rpt
 SPARE_PAIR_CELLS := TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H
+
+# A metal-only change's revisions are judged against the change's record of
+# the connections that it set, written beside its results, and their metal
+# revision.
+SPARE_CHANGED_REVISIONS := saturate coalesce_saturate
+ifneq ($(filter $(SPARE_CHANGED_REVISIONS),$(REVISION)),)
+SPARE_LANE_CONNECTIONS ?= $(LANE_RESULTS)/eco_connections.tsv
+SPARE_TOP_CONNECTIONS ?= $(TOP_RESULTS)/eco_connections.tsv
+SPARE_METAL_REVISION ?= 0x01
+endif
+SPARE_METAL_REVISION ?= 0x00
 SPARE_FLOPS := SDFHx[1-4]_ASAP7_75t_*
 SPARE_LIBERTY := $(foreach vt,$(VT_FLAVOURS),$(call ss_liberty,$(vt)))
 
@@ -143,9 +154,10 @@ $(SPARE_REACH): FORCE
 		--masters $$(printf '%s %s\n' $$cluster | cut -d ' ' -f 1) '$(SPARE_FLOPS)' \
 		--sdc $(LANE_SDC) --rc $(PLATFORM_DIR)/setRC.tcl --output $@
 
-# $(call spare_report,LEVEL,FLOW,LAYOUT,SPEF,RECORD,SDC,EXTRA_LIBERTY,REPORT)
+# $(call spare_report,LEVEL,FLOW,LAYOUT,SPEF,RECORD,SDC,EXTRA_LIBERTY,REPORT,CONNECTIONS)
 spare_report = mkdir -p $(dir $(8)) && \
 	SPARE_LEVEL=$(1) SPARE_LAYOUT=$(3) SPARE_SPEF=$(4) SPARE_RECORD=$(5) SPARE_SDC=$(6) \
+	SPARE_CONNECTIONS=$(9) METAL_REVISION=$(SPARE_METAL_REVISION) \
 	SPARE_LIBERTY='$(SPARE_LIBERTY) $(7)' SPARE_RC=$(PLATFORM_DIR)/setRC.tcl \
 	SPARE_REACH=$(SPARE_REACH) SPARE_OUTPUT=$(8) \
 	SPARE_COUNTER_GROUPS="$(call flow_setting,$(2),SPARE_COUNTER_GROUPS)" \
@@ -159,10 +171,10 @@ spare_report = mkdir -p $(dir $(8)) && \
 	test $$status -eq 0 -a -s $(8) || { grep -q '^spare-report:' $(basename $(8)).log || tail -n 5 $(basename $(8)).log; exit 1; }
 
 spare-report-lane: $(SPARE_REACH)
-	$(call spare_report,lane,LANE_FLOW,$(SPARE_LANE_LAYOUT),$(SPARE_LANE_SPEF),$(SPARE_LANE_RECORD),$(LANE_SDC),$(MACRO_LIBERTY),$(SPARE_LANE_REPORT))
+	$(call spare_report,lane,LANE_FLOW,$(SPARE_LANE_LAYOUT),$(SPARE_LANE_SPEF),$(SPARE_LANE_RECORD),$(LANE_SDC),$(MACRO_LIBERTY),$(SPARE_LANE_REPORT),$(SPARE_LANE_CONNECTIONS))
 
 spare-report-top: $(SPARE_REACH)
-	$(call spare_report,top,TOP_FLOW,$(SPARE_TOP_LAYOUT),$(SPARE_TOP_SPEF),$(SPARE_TOP_RECORD),$(TOP_SDC),$(LANE_VIEWS)/sge_lane_SS.lib,$(SPARE_TOP_REPORT))
+	$(call spare_report,top,TOP_FLOW,$(SPARE_TOP_LAYOUT),$(SPARE_TOP_SPEF),$(SPARE_TOP_RECORD),$(TOP_SDC),$(LANE_VIEWS)/sge_lane_SS.lib,$(SPARE_TOP_REPORT),$(SPARE_TOP_CONNECTIONS))
 
 spare-report: $(addprefix spare-report-,$(SPARE_LEVELS))
 
@@ -175,9 +187,16 @@ SPARE_FAULT_DIR ?= $(SPARE_DIR)/faults
 spare_gate = $$(awk '!/^\#/ && $$3 !~ /^TIE/ {if (++n == $(2)) {print $$2; exit}}' $(1))
 spare_counter_nor4 = $$(awk '$$1 ~ /_[ab]$$/ && $$3 ~ /^NOR4/ {if (++n == $(2)) {print $$2; exit}}' $(1))
 
-# $(call spare_fault,LAYOUT,KIND,INSTANCE,COPY)
-spare_fault = instance=$(3); \
-	SPARE_FAULT=$(2) SPARE_FAULT_INSTANCE="$$instance" SPARE_FAULT_LAYOUT=$(1) SPARE_FAULT_OUTPUT=$(4) \
+# A changed layout instead gets one connection that the change's record does
+# not give: the first spare gate that the change left unused takes an input
+# from the net of the first spare output that the change set.
+spare_unused_gate = $$(awk 'NR == FNR {used[$$1] = 1; next} !/^\#/ && $$3 !~ /^TIE/ && !($$2 in used) {print $$2; exit}' $(1) $(2))
+spare_set_net = $$(awk -F '\t' '$$1 ~ /^spare_/ && $$2 == "Y" {print $$3; exit}' $(1))
+
+# $(call spare_fault,LAYOUT,KIND,INSTANCE,COPY,NET)
+spare_fault = instance=$(3); net=$(5); \
+	SPARE_FAULT=$(2) SPARE_FAULT_INSTANCE="$$instance" SPARE_FAULT_NET="$$net" \
+	SPARE_FAULT_LAYOUT=$(1) SPARE_FAULT_OUTPUT=$(4) \
 	$(OPENROAD_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/scripts/spare_fault.tcl > $(basename $(4)).log 2>&1 \
 	|| { tail -n 5 $(basename $(4)).log; exit 1; }; \
 	grep '^spare-fault:' $(basename $(4)).log
@@ -195,18 +214,24 @@ spare_fault_run = level=$(if $(filter lane,$(1)),LANE,TOP); \
 spare-report-faults: $(SPARE_REACH)
 	rm -rf $(SPARE_FAULT_DIR)
 	mkdir -p $(SPARE_FAULT_DIR)
-	$(if $(filter lane,$(SPARE_LEVELS)), \
+	$(if $(filter lane,$(SPARE_LEVELS)),$(if $(SPARE_LANE_CONNECTIONS),, \
 	$(call spare_fault,$(SPARE_LANE_LAYOUT),delete,$(call spare_gate,$(SPARE_LANE_RECORD),1),$(SPARE_FAULT_DIR)/lane_deleted.odb) && \
-	$(call spare_fault_run,lane,lane_deleted,$$instance is missing))
-	$(if $(filter lane,$(SPARE_LEVELS)), \
+	$(call spare_fault_run,lane,lane_deleted,$$instance is missing)))
+	$(if $(filter lane,$(SPARE_LEVELS)),$(if $(SPARE_LANE_CONNECTIONS),, \
 	$(call spare_fault,$(SPARE_LANE_LAYOUT),untie,$(call spare_gate,$(SPARE_LANE_RECORD),2),$(SPARE_FAULT_DIR)/lane_untied.odb) && \
-	$(call spare_fault_run,lane,lane_untied,$$instance/A is not tied))
-	$(if $(filter lane,$(SPARE_LEVELS)), \
+	$(call spare_fault_run,lane,lane_untied,$$instance/A is not tied)))
+	$(if $(filter lane,$(SPARE_LEVELS)),$(if $(SPARE_LANE_CONNECTIONS),, \
 	$(call spare_fault,$(SPARE_LANE_LAYOUT),move,$(call spare_counter_nor4,$(SPARE_LANE_RECORD),3),$(SPARE_FAULT_DIR)/lane_moved.odb) && \
-	$(call spare_fault_run,lane,lane_moved,to $$instance is))
-	$(if $(filter top,$(SPARE_LEVELS)), \
+	$(call spare_fault_run,lane,lane_moved,to $$instance is)))
+	$(if $(filter top,$(SPARE_LEVELS)),$(if $(SPARE_TOP_CONNECTIONS),, \
 	$(call spare_fault,$(SPARE_TOP_LAYOUT),delete,"$$(printf "$(call flow_setting,TOP_FLOW,METAL_PAIR_NAME)" 0 high)",$(SPARE_FAULT_DIR)/top_pair.odb) && \
-	$(call spare_fault_run,top,top_pair,metal revision bit 0: no high cell $$instance))
+	$(call spare_fault_run,top,top_pair,metal revision bit 0: no high cell $$instance)))
+	$(if $(filter lane,$(SPARE_LEVELS)),$(if $(SPARE_LANE_CONNECTIONS), \
+	$(call spare_fault,$(SPARE_LANE_LAYOUT),connect,$(call spare_unused_gate,$(SPARE_LANE_CONNECTIONS),$(SPARE_LANE_RECORD)),$(SPARE_FAULT_DIR)/lane_unrecorded.odb,$(call spare_set_net,$(SPARE_LANE_CONNECTIONS))) && \
+	$(call spare_fault_run,lane,lane_unrecorded,carries $$instance/)))
+	$(if $(filter top,$(SPARE_LEVELS)),$(if $(SPARE_TOP_CONNECTIONS), \
+	$(call spare_fault,$(SPARE_TOP_LAYOUT),connect,$(call spare_unused_gate,$(SPARE_TOP_CONNECTIONS),$(SPARE_TOP_RECORD)),$(SPARE_FAULT_DIR)/top_unrecorded.odb,$(call spare_set_net,$(SPARE_TOP_CONNECTIONS))) && \
+	$(call spare_fault_run,top,top_unrecorded,carries $$instance/)))
 
 # CI runs the lane's report on the placed lane, as built and on its fault copies.
 spare-report-lane-check:

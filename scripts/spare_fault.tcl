@@ -56,6 +56,45 @@ switch -- $kind {
     }
     puts "spare-fault: disconnected $target/$pin"
   }
+  connect {
+    set net_name $::env(SPARE_FAULT_NET)
+    set net NULL
+    foreach candidate [$block getNets] {
+      if {[string map {\\ {}} [$candidate getName]] eq $net_name} {
+        set net $candidate
+        break
+      }
+    }
+    if {$net eq "NULL"} {
+      error "spare_fault.tcl: no net $net_name"
+    }
+    set pin ""
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        set pin [$mterm getName]
+        set old [$iterm getNet]
+        set inst_kept [$inst isDoNotTouch]
+        set net_kept [$net isDoNotTouch]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        if {$old ne "NULL"} {
+          set old_kept [$old isDoNotTouch]
+          $old setDoNotTouch 0
+          $iterm disconnect
+          $old setDoNotTouch $old_kept
+        }
+        $iterm connect $net
+        $net setDoNotTouch $net_kept
+        $inst setDoNotTouch $inst_kept
+        break
+      }
+    }
+    if {$pin eq ""} {
+      error "spare_fault.tcl: $target has no input"
+    }
+    puts "spare-fault: connected $target/$pin to $net_name"
+  }
   move {
     set core [$block getCoreArea]
     set box [$inst getBBox]
@@ -70,7 +109,7 @@ switch -- $kind {
     puts [format "spare-fault: moved %s to (%.3f, %.3f) um" $target [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
   default {
-    error "spare_fault.tcl: SPARE_FAULT is delete, untie or move, not $kind"
+    error "spare_fault.tcl: SPARE_FAULT is delete, untie, connect or move, not $kind"
   }
 }
 

@@ -109,7 +109,24 @@ proc other_pins {net iterm} {
   return $count
 }
 
+# Whether the change's record sets this pin; marks the spare as used
+proc recorded {name iterm} {
+  if {![info exists ::recorded([list $name [[$iterm getMTerm] getName]])]} {
+    return 0
+  }
+  set ::used($name) 1
+  return 1
+}
+
+proc net_name {net} {
+  if {$net eq "NULL"} {
+    return -
+  }
+  plain [$net getName]
+}
+
 proc run_report {} {
+  array unset ::used
   set level [setting SPARE_LEVEL]
   if {$level ni {lane top}} {
     error "SPARE_LEVEL is lane or top, not $level"
@@ -196,6 +213,48 @@ proc run_report {} {
     error "record $record_path lists no spare"
   }
 
+  # Connections set by a metal-only change
+  # Without a record of them the layout is taken as released, with every
+  # spare unused and every revision bit on its tie-low cell.
+  set connections_path ""
+  if {[info exists ::env(SPARE_CONNECTIONS)] && [string trim $::env(SPARE_CONNECTIONS)] ne ""} {
+    set connections_path [need_file [string trim $::env(SPARE_CONNECTIONS)]]
+  }
+  array set ::recorded {}
+  set connections {}
+  if {$connections_path ne ""} {
+    set handle [open $connections_path]
+    set number 0
+    while {[gets $handle line] >= 0} {
+      incr number
+      if {[regexp {^\s*(#|$)} $line]} {
+        continue
+      }
+      set fields [split [string trimright $line "\r"] \t]
+      lassign $fields name pin net
+      if {[llength $fields] != 3 || [regexp {^\s*$|\s} $name] || [regexp {^\s*$|\s} $pin]
+          || [regexp {^\s*$|\s} $net]} {
+        problem "connection record line $number not understood: $line"
+        continue
+      }
+      if {[info exists ::recorded([list $name $pin])]} {
+        problem "connection record line $number repeats $name/$pin"
+        continue
+      }
+      set ::recorded([list $name $pin]) $net
+      lappend connections [list $name $pin $net]
+    }
+    close $handle
+    if {[llength $connections] == 0} {
+      error "connection record $connections_path lists no connection"
+    }
+  }
+  set changed [expr {$connections_path ne ""}]
+  set metal_revision [setting METAL_REVISION 0]
+  if {![string is integer -strict $metal_revision] || $metal_revision < 0 || $metal_revision > 255} {
+    error "METAL_REVISION is a value of 0 to 255, not $metal_revision"
+  }
+
   # Layout and its parasitics
   foreach file [setting SPARE_LIBERTY] {
     read_liberty [need_file $file]
@@ -218,6 +277,10 @@ proc run_report {} {
   say ""
   say "Layout       $layout"
   say "Record       $record_path, [llength $record] cells"
+  if {$changed} {
+    say "Connections  $connections_path, [llength $connections] pins set by the change"
+  }
+  say [format "Revision     metal revision 0x%02X" $metal_revision]
   say "Flop loads   QN net capacitance at SS, wires $wires"
   say [format "Reach        input slew %s ps, limit %s ps, wire %.4f fF/um" \
     $table(input_slew_ps) $table(max_transition_ps) $::wire_cap]
@@ -262,6 +325,10 @@ proc run_report {} {
       }
       set output [lindex [signal_pins $inst OUTPUT] 0]
       set net [$output getNet]
+      if {[recorded $name $output]} {
+        lappend present [list $cluster $name $master [centre $inst] $inst]
+        continue
+      }
       if {$net eq "NULL" || [$net getName] ne "spare_${cluster}_lo_$index"} {
         problem "$name does not drive spare_${cluster}_lo_$index"
       } else {
@@ -278,7 +345,7 @@ proc run_report {} {
         problem "$name is a tie-high cell with a name out of the pattern"
       }
       set output [lindex [signal_pins $inst OUTPUT] 0]
-      if {[other_pins [$output getNet] $output] > 0} {
+      if {![recorded $name $output] && [other_pins [$output getNet] $output] > 0} {
         problem "$name has its output connected"
       }
       lappend present [list $cluster $name $master [centre $inst] $inst]
@@ -287,6 +354,9 @@ proc run_report {} {
     foreach iterm [signal_pins $inst INPUT] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
+      if {[recorded $name $iterm]} {
+        continue
+      }
       if {$net eq "NULL"} {
         problem "$name/$pin is not tied"
         continue
@@ -311,7 +381,7 @@ proc run_report {} {
       }
     }
     foreach iterm [signal_pins $inst OUTPUT] {
-      if {[other_pins [$iterm getNet] $iterm] > 0} {
+      if {![recorded $name $iterm] && [other_pins [$iterm getNet] $iterm] > 0} {
         problem "$name/[[$iterm getMTerm] getName] is connected to [[$iterm getNet] getName]"
       }
     }
@@ -320,6 +390,50 @@ proc run_report {} {
   foreach net [lsort [array names tie_loads]] {
     if {$tie_loads($net) > $fanout_limit} {
       problem "tie net $net has $tie_loads($net) loads, over the limit of $fanout_limit"
+    }
+  }
+
+  # Recorded connections against the layout
+  # A net that a used spare drives is new or rebuilt by the change, so every
+  # pin on it must be in the record as well.
+  foreach entry $connections {
+    lassign $entry name pin net
+    if {![info exists by_plain($name)]} {
+      problem "the connection record names $name, which is not in the layout"
+      continue
+    }
+    set inst $by_plain($name)
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      problem "the connection record names $name/$pin, which [[$inst getMaster] getName] does not have"
+      continue
+    }
+    set actual [$iterm getNet]
+    if {$net eq "-"} {
+      if {[other_pins $actual $iterm] > 0} {
+        problem "$name/$pin is on [net_name $actual], recorded as open"
+      }
+      continue
+    }
+    if {[net_name $actual] ne $net} {
+      problem "$name/$pin is on [net_name $actual], recorded on $net"
+      continue
+    }
+    if {![info exists planned($name)] || ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[llength [$actual getBTerms]]} {
+      problem "$net, driven by $name/$pin, reaches a port"
+    }
+    foreach other [$actual getITerms] {
+      set other_name [plain [[$other getInst] getName]]
+      set other_pin [[$other getMTerm] getName]
+      if {$other eq $iterm || [[$other getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {![info exists ::recorded([list $other_name $other_pin])] || $::recorded([list $other_name $other_pin]) ne $net} {
+        problem "$net, driven by $name/$pin, carries $other_name/$other_pin, which the record does not give"
+      }
     }
   }
   set unplanned 0
@@ -379,8 +493,31 @@ proc run_report {} {
   say "Cells named spare_* outside the record: $unplanned"
   say ""
 
+  # Spares that the change used
+  if {$changed} {
+    say "Spares used by the change"
+    say [format "%-14s %6s  %s" cluster used spares]
+    set used_count 0
+    foreach cluster $clusters {
+      set names {}
+      foreach entry $present {
+        lassign $entry entry_cluster name
+        if {$entry_cluster eq $cluster && [info exists ::used($name)]} {
+          lappend names [string range $name [string length "spare_${cluster}_"] end]
+        }
+      }
+      if {[llength $names]} {
+        say [format "%-14s %6d  %s" $cluster [llength $names] [join $names " "]]
+        incr used_count [llength $names]
+      }
+    }
+    say [format "%d of %d spare cells used, %d left" $used_count [llength $present] \
+      [expr {[llength $present] - $used_count}]]
+    say ""
+  }
+
   # Counter clusters and the masters of the change
-  set kinds {NOR4 NOR4* NAND4 NAND4* NOR2 NOR2* AND2 AND2* OR2 OR2* BUF BUF*}
+  set kinds {NOR4 NOR4* NAND4 NAND4* NOR2 NOR2* AND2 AND2* OR2 OR2* BUF BUF* INV INV*}
   set cluster_need {NOR4 4 NAND4 1 NOR2 1 AND2 1 OR2 1 BUF 1}
   foreach {master count} $composition {
     foreach {kind pattern} $kinds {
@@ -427,11 +564,17 @@ proc run_report {} {
     set gate_reach($gate) [reach $kind_master($gate) 0 [expr {2 * [input_cap $kind_master(BUF)]}]]
   }
 
-  say "The change per counter group: the group's 8 NOR4 take 4 flops each on QN, each half's NAND4"
-  say "takes its half's NOR4, the NOR2 of half a takes both NAND4, the AND2 or the OR2 of half a"
-  say "gates the enable (both are checked), and each half's BUFx4 drives the 16 flops of its NOR4."
-  say "Flops go to NOR4 by a minimum-cost assignment (Hungarian method): fewest pairs beyond the"
-  say "flop's reach first, then the least total distance. Distances are Manhattan between cell centres."
+  if {$changed} {
+    say "Counter groups as changed: each flop with its QN load and reach after the change, and the"
+    say "used spare that its QN reaches. The reach is what a further NOR4 input on the QN could take."
+    say "Distances are Manhattan between cell centres."
+  } else {
+    say "The change per counter group: the group's 8 NOR4 take 4 flops each on QN, each half's NAND4"
+    say "takes its half's NOR4, the NOR2 of half a takes both NAND4, the AND2 or the OR2 of half a"
+    say "gates the enable (both are checked), and each half's BUFx4 drives the 16 flops of its NOR4."
+    say "Flops go to NOR4 by a minimum-cost assignment (Hungarian method): fewest pairs beyond the"
+    say "flop's reach first, then the least total distance. Distances are Manhattan between cell centres."
+  }
   say ""
 
   # Counter groups
@@ -526,6 +669,48 @@ proc run_report {} {
       continue
     }
     set group_own($group) [array get own_at]
+
+    # The change as made: the spare that each flop's QN reaches
+    if {$changed} {
+      set qn_loads [lmap {bit load} [array get flop_load] {set load}]
+      set rows {}
+      set wired 0
+      set total 0.0
+      for {set bit 0} {$bit < 32} {incr bit} {
+        set taken {}
+        set qn [$bit_inst($bit) findITerm QN]
+        if {$qn ne "NULL" && [$qn getNet] ne "NULL"} {
+          foreach other [[$qn getNet] getITerms] {
+            set other_name [plain [[$other getInst] getName]]
+            if {[info exists planned($other_name)] && [info exists ::used($other_name)]} {
+              lappend taken [$other getInst]
+            }
+          }
+        }
+        if {[llength $taken]} {
+          incr wired
+          set spare [lindex $taken 0]
+          set length [distance $flop_at($bit) [centre $spare]]
+          set total [expr {$total + $length}]
+          lappend rows [list $bit [plain [$spare getName]] [format %.2f $length]]
+        } else {
+          lappend rows [list $bit - -]
+        }
+      }
+      say [format "  32 flops, centre (%.2f, %.2f) um, radius %.2f um, QN load %.2f to %.2f fF, %d flops on spares, wire to them %.1f um" \
+        {*}$group_centre $radius [tcl::mathfunc::min {*}$qn_loads] [tcl::mathfunc::max {*}$qn_loads] $wired $total]
+      say [format "  %-4s %-38s %-20s %9s %9s %7s %7s %-32s %8s" bit flop master x_um y_um qn_ff reach spare distance]
+      foreach row $rows {
+        lassign $row bit spare length
+        say [format "  %-4d %-38s %-20s %9.3f %9.3f %7.3f %7.2f %-32s %8s" $bit [plain [$bit_inst($bit) getName]] \
+          [[$bit_inst($bit) getMaster] getName] {*}$flop_at($bit) $flop_load($bit) $flop_reach($bit) $spare $length]
+      }
+      if {$wired != 0 && $wired != 32} {
+        problem "counter group $group: $wired of its 32 flops reach a spare that the change used"
+      }
+      say ""
+      continue
+    }
 
     # Flops to NOR4, four to each
     set nor4_list {}
@@ -636,106 +821,365 @@ proc run_report {} {
     say ""
   }
 
-  # Availability within reach of each group
-  say "Spares within reach of each counter group"
-  say "A NOR4 counts where at least 4 of the group's flops lie within their own reach of it. A NAND4"
-  say "counts within NOR4 reach of all four own NOR4 of one half, a NOR2 within NAND4 reach of both"
-  say "own NAND4, an AND2 or OR2 within its NOR2 reach of the own NOR2, and a BUFx4 within the reach"
-  say "of both own gates. Own spares are those of the group's counter clusters."
-  say [format "%-14s %-6s %-34s %6s %6s" group type measured_from found need]
-  set change {NOR4 8 NAND4 2 NOR2 1 gate 1 BUF 2}
-  array set candidates {}
-  foreach group $group_names {
-    if {![info exists group_own($group)]} {
-      problem "counter group $group: availability not counted"
-      continue
+  if {$changed} {
+    # What is left for a next change
+    # A next change is taken to be of this change's shape at the level, each
+    # gate within its driver's reach of enough free gates of the stage before
+    # it, starting from the flops. The group's own clusters are not required,
+    # since the change has used them.
+    if {$level eq "lane"} {
+      set next_change {NOR4 8 {} 0 NAND4 2 NOR4 4 NOR2 1 NAND4 2 OR2 1 NOR2 1 INV 1 OR2 1}
+    } else {
+      set next_change {NOR4 8 {} 0 NAND4 2 NOR4 4 OR2 1 NAND4 2 AND2 1 OR2 1}
     }
-    array unset own_at
-    array set own_at $group_own($group)
-    foreach {role count} $change {
-      set found {}
-      foreach entry $present {
-        lassign $entry cluster name master where
-        set type [short_name $master]
-        set score ""
-        switch -- $role {
-          NOR4 {
-            if {$master eq $kind_master(NOR4)} {
-              set near {}
-              foreach flop $group_flops($group) {
-                lassign $flop at limit
-                set length [distance $at $where]
-                if {$length <= $limit} {
-                  lappend near $length
-                }
-              }
-              if {[llength $near] >= 4} {
-                set score [::tcl::mathop::+ {*}[lrange [lsort -real $near] 0 3]]
-              }
-            }
-            set from "4 flops, each within its reach"
+    set change {}
+    set shape {}
+    foreach {kind count from from_count} $next_change {
+      dict set change $kind $count
+      if {$from eq ""} {
+        lappend shape "$count $kind on 4 flops each"
+      } else {
+        set link_reach($kind) [reach $kind_master($from) 0 [input_cap $kind_master($kind)]]
+        lappend shape [format "%d %s within %.2f um of %d %s" $count $kind $link_reach($kind) $from_count $from]
+      }
+    }
+    say "Spares left for a next change"
+    say "A next change of each counter group is counted in the shape of this one: [join $shape {, }]."
+    say "A NOR4 counts where 4 of the group's flops lie within their reach after the change. Only spares"
+    say "that the change left unused count. The bar is one such change for every group from what is in"
+    say "reach of it, and every group's change at once with each spare used once. It is reported and"
+    say "does not fail the report, since a second change may take wider clusters or another shape."
+    set header [format "%-14s" group]
+    dict for {kind count} $change {
+      append header [format " %9s" $kind]
+    }
+    say "$header  bar"
+    array set candidates {}
+    set groups_met 0
+    foreach group $group_names {
+      if {![info exists group_flops($group)]} {
+        problem "counter group $group: spares left not counted"
+        continue
+      }
+      set row [format "%-14s" $group]
+      set short {}
+      foreach {kind count from from_count} $next_change {
+        set found {}
+        foreach entry $present {
+          lassign $entry cluster name master where
+          if {$master ne $kind_master($kind) || [info exists ::used($name)]} {
+            continue
           }
-          NAND4 {
-            if {$master eq $kind_master(NAND4)} {
-              foreach half {a b} {
-                set lengths [lmap k {0 1 2 3} {distance $own_at($half,NOR4,$k) $where}]
-                if {[tcl::mathfunc::max {*}$lengths] <= $nor4_reach} {
-                  set score [tcl::mathfunc::max {*}$lengths]
-                  break
-                }
-              }
-            }
-            set from [format "own NOR4 of a half, %.2f um" $nor4_reach]
-          }
-          NOR2 {
-            set lengths [lmap half {a b} {distance $own_at($half,NAND4,0) $where}]
-            if {$master eq $kind_master(NOR2) && [tcl::mathfunc::max {*}$lengths] <= $nand4_reach} {
-              set score [tcl::mathfunc::max {*}$lengths]
-            }
-            set from [format "both own NAND4, %.2f um" $nand4_reach]
-          }
-          gate {
-            foreach gate {AND2 OR2} {
-              set length [distance $own_at(a,NOR2,0) $where]
-              if {$master eq $kind_master($gate) && $length <= $nor2_reach($gate)} {
-                set score $length
+          set lengths {}
+          if {$from eq ""} {
+            foreach flop $group_flops($group) {
+              lassign $flop at limit
+              if {[distance $at $where] <= $limit} {
+                lappend lengths [distance $at $where]
               }
             }
-            set from [format "own NOR2, %.2f or %.2f um" $nor2_reach(AND2) $nor2_reach(OR2)]
-          }
-          BUF {
-            set lengths [lmap gate {AND2 OR2} {distance $own_at(a,$gate,0) $where}]
-            if {$master eq $kind_master(BUF) && [lindex $lengths 0] <= $gate_reach(AND2)
-                && [lindex $lengths 1] <= $gate_reach(OR2)} {
-              set score [tcl::mathfunc::max {*}$lengths]
+            set enough 4
+          } else {
+            foreach {other other_at} $candidate_at($group,$from) {
+              if {[distance $other_at $where] <= $link_reach($kind)} {
+                lappend lengths [distance $other_at $where]
+              }
             }
-            set from [format "both own gates, %.2f and %.2f um" $gate_reach(AND2) $gate_reach(OR2)]
+            set enough $from_count
+          }
+          if {[llength $lengths] >= $enough} {
+            lappend found [list $name [lindex [lsort -real $lengths] [expr {$enough - 1}]] $where]
           }
         }
-        if {$score ne ""} {
-          lappend found [list $name $score [expr {$cluster in [list ${group}_a ${group}_b] ? 0 : 1}]]
+        set found [lsort -real -index 1 $found]
+        set candidates($group,$kind) [lmap item $found {lindex $item 0}]
+        set candidate_at($group,$kind) [concat {*}[lmap item $found {list [lindex $item 0] [lindex $item 2]}]]
+        append row [format " %9s" [llength $found]/$count]
+        if {[llength $found] < $count} {
+          lappend short $kind
         }
       }
-      # Own spares first and then the nearest, the order in which the
-      # matching below tries them
-      set found [lsort -integer -index 2 [lsort -real -index 1 $found]]
-      set candidates($group,$role) [lmap item $found {lindex $item 0}]
-      set need [expr {2 * $count}]
-      set mark ""
-      if {[llength $found] < $need} {
-        set mark " short"
-        problem [format "counter group %s: %d %s within reach, fewer than %d" $group [llength $found] $role $need]
+      if {[llength $short]} {
+        say "$row  short of [join $short {, }]"
+      } else {
+        say "$row  met"
+        incr groups_met
       }
-      say [format "%-14s %-6s %-34s %6d %6d%s" $group $role $from [llength $found] $need $mark]
     }
-  }
-  say ""
+    say ""
+    say "Every counter group's next change at once, each spare used once"
+    set joint [match_groups $group_names $change candidates group_flops]
+    say ""
 
-  # One change in every group at once
-  # Each spare serves one group, so the groups' needs are matched to the spares
-  # within their reach, one slot per cell of the change. The NOR4 that a group
-  # is given must then take its 32 flops, four each, within reach.
-  say "Every counter group's change at once, each spare used once"
+    # Grid clusters
+    # A grid cluster serves any small change near it, so each should still
+    # find every gate type unused within the NOR4's reach, the shortest of the
+    # spares.
+    set grid_types {}
+    set counter_clusters [concat {*}[lmap group $group_names {list ${group}_a ${group}_b}]]
+    foreach cluster $clusters {
+      if {$cluster in $counter_clusters} {
+        continue
+      }
+      set cells_x {}
+      set cells_y {}
+      foreach entry $present {
+        lassign $entry entry_cluster name master where
+        if {$entry_cluster eq $cluster} {
+          lappend cells_x [lindex $where 0]
+          lappend cells_y [lindex $where 1]
+          set type [short_name $master]
+          if {![string match TIE* $type] && $type ni $grid_types} {
+            lappend grid_types $type
+          }
+        }
+      }
+      set grid_at($cluster) [list [expr {[::tcl::mathop::+ {*}$cells_x] / [llength $cells_x]}] \
+        [expr {[::tcl::mathop::+ {*}$cells_y] / [llength $cells_y]}]]
+    }
+    say [format "Spares left near each grid cluster, unused within %.2f um of its centre" $nor4_reach]
+    set header [format "%-10s %9s %9s" cluster x_um y_um]
+    foreach type $grid_types {
+      append header [format " %9s" $type]
+    }
+    say "$header  bar"
+    set grid_met 0
+    foreach cluster [lsort [array names grid_at]] {
+      set row [format "%-10s %9.2f %9.2f" $cluster {*}$grid_at($cluster)]
+      set short {}
+      foreach type $grid_types {
+        set count 0
+        foreach entry $present {
+          lassign $entry entry_cluster name master where
+          if {[short_name $master] eq $type && ![info exists ::used($name)]
+              && [distance $grid_at($cluster) $where] <= $nor4_reach} {
+            incr count
+          }
+        }
+        append row [format " %9d" $count]
+        if {$count == 0} {
+          lappend short $type
+        }
+      }
+      if {[llength $short]} {
+        say "$row  short of [join $short {, }]"
+      } else {
+        say "$row  met"
+        incr grid_met
+      }
+    }
+    say ""
+    set ::left_line [format "%d of %d counter groups meet the bar, all at once %s, and %d of %d grid clusters" \
+      $groups_met [llength $group_names] [expr {[llength $joint] ? "short ([join $joint {, }])" : "met"}] \
+      $grid_met [array size grid_at]]
+    say "Left for a next change: $::left_line"
+    say ""
+  } else {
+    # Availability within reach of each group
+    say "Spares within reach of each counter group"
+    say "A NOR4 counts where at least 4 of the group's flops lie within their own reach of it. A NAND4"
+    say "counts within NOR4 reach of all four own NOR4 of one half, a NOR2 within NAND4 reach of both"
+    say "own NAND4, an AND2 or OR2 within its NOR2 reach of the own NOR2, and a BUFx4 within the reach"
+    say "of both own gates. Own spares are those of the group's counter clusters."
+    say [format "%-14s %-6s %-34s %6s %6s" group type measured_from found need]
+    set change {NOR4 8 NAND4 2 NOR2 1 gate 1 BUF 2}
+    array set candidates {}
+    foreach group $group_names {
+      if {![info exists group_own($group)]} {
+        problem "counter group $group: availability not counted"
+        continue
+      }
+      array unset own_at
+      array set own_at $group_own($group)
+      foreach {role count} $change {
+        set found {}
+        foreach entry $present {
+          lassign $entry cluster name master where
+          set type [short_name $master]
+          set score ""
+          switch -- $role {
+            NOR4 {
+              if {$master eq $kind_master(NOR4)} {
+                set near {}
+                foreach flop $group_flops($group) {
+                  lassign $flop at limit
+                  set length [distance $at $where]
+                  if {$length <= $limit} {
+                    lappend near $length
+                  }
+                }
+                if {[llength $near] >= 4} {
+                  set score [::tcl::mathop::+ {*}[lrange [lsort -real $near] 0 3]]
+                }
+              }
+              set from "4 flops, each within its reach"
+            }
+            NAND4 {
+              if {$master eq $kind_master(NAND4)} {
+                foreach half {a b} {
+                  set lengths [lmap k {0 1 2 3} {distance $own_at($half,NOR4,$k) $where}]
+                  if {[tcl::mathfunc::max {*}$lengths] <= $nor4_reach} {
+                    set score [tcl::mathfunc::max {*}$lengths]
+                    break
+                  }
+                }
+              }
+              set from [format "own NOR4 of a half, %.2f um" $nor4_reach]
+            }
+            NOR2 {
+              set lengths [lmap half {a b} {distance $own_at($half,NAND4,0) $where}]
+              if {$master eq $kind_master(NOR2) && [tcl::mathfunc::max {*}$lengths] <= $nand4_reach} {
+                set score [tcl::mathfunc::max {*}$lengths]
+              }
+              set from [format "both own NAND4, %.2f um" $nand4_reach]
+            }
+            gate {
+              foreach gate {AND2 OR2} {
+                set length [distance $own_at(a,NOR2,0) $where]
+                if {$master eq $kind_master($gate) && $length <= $nor2_reach($gate)} {
+                  set score $length
+                }
+              }
+              set from [format "own NOR2, %.2f or %.2f um" $nor2_reach(AND2) $nor2_reach(OR2)]
+            }
+            BUF {
+              set lengths [lmap gate {AND2 OR2} {distance $own_at(a,$gate,0) $where}]
+              if {$master eq $kind_master(BUF) && [lindex $lengths 0] <= $gate_reach(AND2)
+                  && [lindex $lengths 1] <= $gate_reach(OR2)} {
+                set score [tcl::mathfunc::max {*}$lengths]
+              }
+              set from [format "both own gates, %.2f and %.2f um" $gate_reach(AND2) $gate_reach(OR2)]
+            }
+          }
+          if {$score ne ""} {
+            lappend found [list $name $score [expr {$cluster in [list ${group}_a ${group}_b] ? 0 : 1}]]
+          }
+        }
+        # Own spares first and then the nearest, the order in which the
+        # matching below tries them
+        set found [lsort -integer -index 2 [lsort -real -index 1 $found]]
+        set candidates($group,$role) [lmap item $found {lindex $item 0}]
+        set need [expr {2 * $count}]
+        set mark ""
+        if {[llength $found] < $need} {
+          set mark " short"
+          problem [format "counter group %s: %d %s within reach, fewer than %d" $group [llength $found] $role $need]
+        }
+        say [format "%-14s %-6s %-34s %6d %6d%s" $group $role $from [llength $found] $need $mark]
+      }
+    }
+    say ""
+
+    # One change in every group at once
+    say "Every counter group's change at once, each spare used once"
+    foreach shortfall [match_groups $group_names $change candidates group_flops] {
+      problem "all counter groups together: $shortfall"
+    }
+    say ""
+  }
+
+  # Metal revision pairs
+  if {$level eq "top"} {
+    set pair_format [setting METAL_PAIR_NAME]
+    set pair_bits [setting METAL_PAIR_BITS]
+    lassign [setting METAL_PAIR_CELLS] low_master low_pin high_master high_pin
+    say "Metal revision pairs"
+    say [format "%-4s %-5s %-8s %-8s %6s %8s %-6s %s" bit value low high loads gap_um row status]
+    if {$metal_revision >> $pair_bits} {
+      problem [format "metal revision 0x%02X does not fit in %d bits" $metal_revision $pair_bits]
+    }
+    for {set bit 0} {$bit < $pair_bits} {incr bit} {
+      set value [expr {($metal_revision >> $bit) & 1}]
+      set low_name [format $pair_format $bit low]
+      set high_name [format $pair_format $bit high]
+      set faults {}
+      set low [expr {[info exists by_plain($low_name)] ? $by_plain($low_name) : "NULL"}]
+      set high [expr {[info exists by_plain($high_name)] ? $by_plain($high_name) : "NULL"}]
+      if {$low eq "NULL"} {
+        lappend faults "no low cell $low_name"
+      }
+      if {$high eq "NULL"} {
+        lappend faults "no high cell $high_name"
+      }
+      set loads -
+      set gap -
+      set row -
+      if {$low ne "NULL" && $high ne "NULL"} {
+        if {[[$low getMaster] getName] ne $low_master} {
+          lappend faults "low cell is a [[$low getMaster] getName]"
+        }
+        if {[[$high getMaster] getName] ne $high_master} {
+          lappend faults "high cell is a [[$high getMaster] getName]"
+        }
+        foreach inst [list $low $high] side {low high} {
+          if {![$inst isDoNotTouch]} {
+            lappend faults "$side cell is not dont_touch"
+          }
+        }
+        set low_term [$low findITerm $low_pin]
+        set high_term [$high findITerm $high_pin]
+        if {$low_term eq "NULL" || $high_term eq "NULL"} {
+          lappend faults "pins $low_pin and $high_pin not found"
+        } else {
+          # A set bit of the metal revision has its net on the high cell.
+          if {$value} {
+            lassign [list $high_term $high high $low_term $low low $low_pin] drive_term drive drive_side idle_term idle idle_side idle_pin
+          } else {
+            lassign [list $low_term $low low $high_term $high high $high_pin] drive_term drive drive_side idle_term idle idle_side idle_pin
+          }
+          set net [$drive_term getNet]
+          set loads [other_pins $net $drive_term]
+          if {$loads == 0} {
+            lappend faults "$drive_side cell drives no load"
+          } else {
+            foreach other [$net getITerms] {
+              if {[$other getInst] eq $idle} {
+                lappend faults "$drive_side cell's net [$net getName] reaches the $idle_side cell"
+              }
+            }
+          }
+          if {[other_pins [$idle_term getNet] $idle_term] > 0} {
+            lappend faults "$idle_side cell's $idle_pin is connected to [[$idle_term getNet] getName]"
+          }
+          if {$changed && $value} {
+            foreach name [list $low_name $high_name] pin [list $low_pin $high_pin] {
+              if {![info exists ::recorded([list $name $pin])]} {
+                lappend faults "the connection record does not give $name/$pin"
+              }
+            }
+          }
+        }
+        set low_box [$low getBBox]
+        set high_box [$high getBBox]
+        set gap [um [expr {max(0, [$high_box xMin] - [$low_box xMax], [$low_box xMin] - [$high_box xMax])}]]
+        set row [expr {[$low_box yMin] == [$high_box yMin] && [$low_box yMax] == [$high_box yMax] ? "same" : "other"}]
+        if {$row ne "same"} {
+          lappend faults "the two cells are in different rows"
+        }
+        if {$gap > $site_width + 1e-6} {
+          lappend faults [format "the cells are %.3f um apart, over one site (%.3f um)" $gap $site_width]
+        }
+        set gap [format %.3f $gap]
+      }
+      foreach fault $faults {
+        problem "metal revision bit $bit: $fault"
+      }
+      say [format "%-4d %-5d %-8s %-8s %6s %8s %-6s %s" $bit $value [expr {$low eq "NULL" ? "missing" : "present"}] \
+        [expr {$high eq "NULL" ? "missing" : "present"}] $loads $gap $row \
+        [expr {[llength $faults] ? "FAIL" : "ok"}]]
+    }
+    say ""
+  }
+}
+
+# Every group's change at once. Each spare serves one group, so the groups'
+# needs are matched to the spares within their reach, one slot per cell of
+# the change. The NOR4 that a group is given must then take its 32 flops,
+# four each, within reach. Returns the shortfalls.
+proc match_groups {group_names change candidates_name flops_name} {
+  upvar 1 $candidates_name candidates $flops_name group_flops
+  set block [ord::get_db_block]
+  set shortfalls {}
   say [format "%-6s %7s %8s %8s" type needed in_reach assigned]
   foreach {role count} $change {
     set slots {}
@@ -761,7 +1205,7 @@ proc run_report {} {
     set mark ""
     if {$assigned < $needed} {
       set mark " short"
-      problem "all counter groups together: $assigned of $needed $role can be assigned within reach"
+      lappend shortfalls "$assigned of $needed $role can be assigned within reach"
     }
     say [format "%-6s %7d %8d %8d%s" $role $needed [llength $union] $assigned $mark]
     if {$role ne "NOR4"} {
@@ -799,87 +1243,11 @@ proc run_report {} {
       say [format "       %s: %d NOR4 given, %d of 32 flops beyond reach of them" \
         $group [llength $nor4_at] $beyond]
       if {$beyond} {
-        problem "all counter groups together: $group has $beyond flops beyond reach of the NOR4 given to it"
+        lappend shortfalls "$group has $beyond flops beyond reach of the NOR4 given to it"
       }
     }
   }
-  say ""
-
-  # Metal revision pairs
-  if {$level eq "top"} {
-    set pair_format [setting METAL_PAIR_NAME]
-    set pair_bits [setting METAL_PAIR_BITS]
-    lassign [setting METAL_PAIR_CELLS] low_master low_pin high_master high_pin
-    say "Metal revision pairs"
-    say [format "%-4s %-8s %-8s %6s %8s %-6s %s" bit low high loads gap_um row status]
-    for {set bit 0} {$bit < $pair_bits} {incr bit} {
-      set low_name [format $pair_format $bit low]
-      set high_name [format $pair_format $bit high]
-      set faults {}
-      set low [expr {[info exists by_plain($low_name)] ? $by_plain($low_name) : "NULL"}]
-      set high [expr {[info exists by_plain($high_name)] ? $by_plain($high_name) : "NULL"}]
-      if {$low eq "NULL"} {
-        lappend faults "no low cell $low_name"
-      }
-      if {$high eq "NULL"} {
-        lappend faults "no high cell $high_name"
-      }
-      set loads -
-      set gap -
-      set row -
-      if {$low ne "NULL" && $high ne "NULL"} {
-        if {[[$low getMaster] getName] ne $low_master} {
-          lappend faults "low cell is a [[$low getMaster] getName]"
-        }
-        if {[[$high getMaster] getName] ne $high_master} {
-          lappend faults "high cell is a [[$high getMaster] getName]"
-        }
-        foreach inst [list $low $high] side {low high} {
-          if {![$inst isDoNotTouch]} {
-            lappend faults "$side cell is not dont_touch"
-          }
-        }
-        set low_term [$low findITerm $low_pin]
-        set high_term [$high findITerm $high_pin]
-        if {$low_term eq "NULL" || $high_term eq "NULL"} {
-          lappend faults "pins $low_pin and $high_pin not found"
-        } else {
-          set net [$low_term getNet]
-          set loads [other_pins $net $low_term]
-          if {$loads == 0} {
-            lappend faults "low cell drives no load"
-          } else {
-            foreach other [$net getITerms] {
-              if {[$other getInst] eq $high} {
-                lappend faults "low cell's net [$net getName] reaches the high cell"
-              }
-            }
-          }
-          if {[other_pins [$high_term getNet] $high_term] > 0} {
-            lappend faults "high cell's $high_pin is connected to [[$high_term getNet] getName]"
-          }
-        }
-        set low_box [$low getBBox]
-        set high_box [$high getBBox]
-        set gap [um [expr {max(0, [$high_box xMin] - [$low_box xMax], [$low_box xMin] - [$high_box xMax])}]]
-        set row [expr {[$low_box yMin] == [$high_box yMin] && [$low_box yMax] == [$high_box yMax] ? "same" : "other"}]
-        if {$row ne "same"} {
-          lappend faults "the two cells are in different rows"
-        }
-        if {$gap > $site_width + 1e-6} {
-          lappend faults [format "the cells are %.3f um apart, over one site (%.3f um)" $gap $site_width]
-        }
-        set gap [format %.3f $gap]
-      }
-      foreach fault $faults {
-        problem "metal revision bit $bit: $fault"
-      }
-      say [format "%-4d %-8s %-8s %6s %8s %-6s %s" $bit [expr {$low eq "NULL" ? "missing" : "present"}] \
-        [expr {$high eq "NULL" ? "missing" : "present"}] $loads $gap $row \
-        [expr {[llength $faults] ? "FAIL" : "ok"}]]
-    }
-    say ""
-  }
+  return $shortfalls
 }
 
 # Kuhn's augmenting paths: slots are lists of the spares each slot may take,
@@ -934,6 +1302,9 @@ puts $handle [join $lines \n]
 close $handle
 foreach text $problems {
   puts "spare-report: $text"
+}
+if {[info exists left_line]} {
+  puts "spare-report: left for a next change: $left_line"
 }
 puts "spare-report: $verdict"
 if {[llength $problems]} {
