@@ -189,9 +189,11 @@ spare_counter_nor4 = $$(awk '$$1 ~ /_[ab]$$/ && $$3 ~ /^NOR4/ {if (++n == $(2)) 
 
 # A changed layout instead gets one connection that the change's record does
 # not give: the first spare gate that the change left unused takes an input
-# from the net of the first spare output that the change set.
+# from the net of the first spare output that the change set, or else from
+# the first net that it gave a spare input.
 spare_unused_gate = $$(awk 'NR == FNR {used[$$1] = 1; next} !/^\#/ && $$3 !~ /^TIE/ && !($$2 in used) {print $$2; exit}' $(1) $(2))
-spare_set_net = $$(awk -F '\t' '$$1 ~ /^spare_/ && $$2 == "Y" {print $$3; exit}' $(1))
+spare_set_net = $$(awk -F '\t' '$$1 ~ /^spare_/ && $$3 != "-" {if ($$2 ~ /^[YLH]$$/) {print $$3; found = 1; exit} if (first == "") first = $$3} \
+	END {if (!found) print first}' $(1))
 
 # $(call spare_fault,LAYOUT,KIND,INSTANCE,COPY,NET)
 spare_fault = instance=$(3); net=$(5); \
@@ -228,10 +230,10 @@ spare-report-faults: $(SPARE_REACH)
 	$(call spare_fault_run,top,top_pair,metal revision bit 0: no high cell $$instance)))
 	$(if $(filter lane,$(SPARE_LEVELS)),$(if $(SPARE_LANE_CONNECTIONS), \
 	$(call spare_fault,$(SPARE_LANE_LAYOUT),connect,$(call spare_unused_gate,$(SPARE_LANE_CONNECTIONS),$(SPARE_LANE_RECORD)),$(SPARE_FAULT_DIR)/lane_unrecorded.odb,$(call spare_set_net,$(SPARE_LANE_CONNECTIONS))) && \
-	$(call spare_fault_run,lane,lane_unrecorded,carries $$instance/)))
+	$(call spare_fault_run,lane,lane_unrecorded,$$instance/)))
 	$(if $(filter top,$(SPARE_LEVELS)),$(if $(SPARE_TOP_CONNECTIONS), \
 	$(call spare_fault,$(SPARE_TOP_LAYOUT),connect,$(call spare_unused_gate,$(SPARE_TOP_CONNECTIONS),$(SPARE_TOP_RECORD)),$(SPARE_FAULT_DIR)/top_unrecorded.odb,$(call spare_set_net,$(SPARE_TOP_CONNECTIONS))) && \
-	$(call spare_fault_run,top,top_unrecorded,carries $$instance/)))
+	$(call spare_fault_run,top,top_unrecorded,$$instance/)))
 
 # CI runs the lane's report on the placed lane, as built and on its fault copies.
 spare-report-lane-check:

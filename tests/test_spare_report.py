@@ -1,4 +1,4 @@
-"""The spare report on the placed lane, as built and damaged, and the reach table it reads."""
+"""The spare report on the placed lane, as built, changed and damaged, and the reach table it reads."""
 
 import os
 import re
@@ -53,6 +53,65 @@ def test_unread_record_line_fails(tmp_path):
     result = run_report(tmp_path, "spare-report", f"SPARE_LANE_RECORD={record}")
     assert result.returncode != 0
     assert "not understood: segments spare_segments_NOR4xp75_0 NOR4xp75_ASAP7_75t_L" in result.stdout
+
+
+# A change of one pin on the placed lane: the first spare NOR4 of the record
+# takes test_mode on its input A.
+def changed_lane(tmp_path):
+    spare = next(fields[1] for fields in (line.split() for line in RECORD.read_text().splitlines())
+                 if fields and not fields[0].startswith("#") and fields[2].startswith("NOR4"))
+    layout = tmp_path / "changed.odb"
+    copy = (f"changed-copy: ; $(call spare_fault,{PLACED_LANE},connect,{spare},{layout},test_mode)")
+    result = subprocess.run(["make", "--no-print-directory", "-f", "scripts/checks.mk", "--eval", copy,
+                             "changed-copy", "CHECK_THREADS=1"], cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert f"spare-fault: connected {spare}/A to test_mode" in result.stdout
+    return spare, layout
+
+
+@needs_placed_lane
+def test_changed_lane_passes_with_its_record(tmp_path):
+    spare, layout = changed_lane(tmp_path)
+    connections = tmp_path / "eco_connections.tsv"
+    connections.write_text(f"# instance, pin, net\n{spare}\tA\ttest_mode\n")
+    result = run_report(tmp_path, "spare-report", f"SPARE_LANE_LAYOUT={layout}",
+                        f"SPARE_LANE_CONNECTIONS={connections}")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "spare-report: SPARE REPORT PASS" in result.stdout
+    assert re.search(r"^spare-report: left for a next change: \d+ of 6 counter groups", result.stdout, re.M)
+    assert re.search(r"^1 of \d+ spare cells used", (tmp_path / "lane.rpt").read_text(), re.M)
+
+
+@needs_placed_lane
+def test_connection_against_the_record_fails(tmp_path):
+    spare, layout = changed_lane(tmp_path)
+    connections = tmp_path / "eco_connections.tsv"
+    connections.write_text(f"{spare}\tA\tscan_en\n")
+    result = run_report(tmp_path, "spare-report", f"SPARE_LANE_LAYOUT={layout}",
+                        f"SPARE_LANE_CONNECTIONS={connections}")
+    assert result.returncode != 0
+    assert f"spare-report: {spare}/A is on test_mode, recorded on scan_en" in result.stdout
+
+
+@needs_placed_lane
+def test_unrecorded_connection_fails(tmp_path):
+    spare, layout = changed_lane(tmp_path)
+    connections = tmp_path / "eco_connections.tsv"
+    connections.write_text(f"{spare}\tA\ttest_mode\n")
+    faults = run_report(tmp_path, "spare-report-faults", f"SPARE_LANE_LAYOUT={layout}",
+                        f"SPARE_LANE_CONNECTIONS={connections}")
+    assert faults.returncode == 0, faults.stdout + faults.stderr
+    assert re.search(r"^spare-report-faults: lane_unrecorded fails with '\S+/'$", faults.stdout, re.M)
+    assert "lane_deleted" not in faults.stdout
+
+
+@needs_placed_lane
+def test_unread_connection_line_fails(tmp_path):
+    connections = tmp_path / "eco_connections.tsv"
+    connections.write_text("spare_segments_a_NOR4xp75_0 A test_mode\n")
+    result = run_report(tmp_path, "spare-report", f"SPARE_LANE_CONNECTIONS={connections}")
+    assert result.returncode != 0
+    assert "connection record line 1 not understood: spare_segments_a_NOR4xp75_0 A test_mode" in result.stdout
 
 
 def run_reach(tmp_path, sdc, *options):
