@@ -130,18 +130,22 @@ SPARE_PAIR_CELLS := TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H
 # A metal-only change's revisions are judged against the change's record of
 # the connections that it set, written beside its results, and their metal
 # revision.
+# Their spares and counters are those of the released revision that the
+# change started from, so the fabric's settings are read as that revision's.
 SPARE_CHANGED_REVISIONS := saturate coalesce_saturate
 ifneq ($(filter $(SPARE_CHANGED_REVISIONS),$(REVISION)),)
 SPARE_LANE_CONNECTIONS ?= $(LANE_RESULTS)/eco_connections.tsv
 SPARE_TOP_CONNECTIONS ?= $(TOP_RESULTS)/eco_connections.tsv
 SPARE_METAL_REVISION ?= 0x01
+SPARE_SETTINGS_VARIANT := $(if $(filter coalesce_saturate,$(REVISION)),coalesce,base)
 endif
 SPARE_METAL_REVISION ?= 0x00
+SPARE_SETTINGS_VARIANT ?= $(REVISION)
 SPARE_FLOPS := SDFHx[1-4]_ASAP7_75t_*
 SPARE_LIBERTY := $(foreach vt,$(VT_FLAVOURS),$(call ss_liberty,$(vt)))
 
 # A level's flow setting in a recipe, $(call flow_setting,LANE_FLOW,NAME)
-flow_setting = $$($($(1)) print-$(2) | sed -n 's/^$(2): //p')
+flow_setting = $$($($(1)) FLOW_VARIANT=$(SPARE_SETTINGS_VARIANT) print-$(2) | sed -n 's/^$(2): //p')
 
 # The reach table holds the drivers of the counters' saturation change: the
 # counter cluster's gates and the scan flops of every flavour.

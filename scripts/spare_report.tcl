@@ -845,10 +845,12 @@ proc run_report {} {
     }
     say "Spares left for a next change"
     say "A next change of each counter group is counted in the shape of this one: [join $shape {, }]."
-    say "A NOR4 counts where 4 of the group's flops lie within their reach after the change. Only spares"
-    say "that the change left unused count. The bar is one such change for every group from what is in"
-    say "reach of it, and every group's change at once with each spare used once. It is reported and"
-    say "does not fail the report, since a second change may take wider clusters or another shape."
+    say "Only spares that the change left unused count. A NOR4 counts where 4 of the group's flops lie"
+    say "within their reach after the change, and a later gate where enough of the counted gates before"
+    say "it lie within their reach, so a short stage also shortens the stages after it."
+    say [format "The bar is one more such change for every counter group from the spares in its reach, and one unused spare of every type within %.2f um (the NOR4's reach) of every grid cluster." $nor4_reach]
+    say "It is reported and does not fail the report. Every group's change at once, each spare used"
+    say "once, is reported beside it."
     set header [format "%-14s" group]
     dict for {kind count} $change {
       append header [format " %9s" $kind]
@@ -969,9 +971,8 @@ proc run_report {} {
       }
     }
     say ""
-    set ::left_line [format "%d of %d counter groups meet the bar, all at once %s, and %d of %d grid clusters" \
-      $groups_met [llength $group_names] [expr {[llength $joint] ? "short ([join $joint {, }])" : "met"}] \
-      $grid_met [array size grid_at]]
+    set ::left_line [format "%d of %d counter groups and %d of %d grid clusters meet the bar, every group's change at once %s" \
+      $groups_met [llength $group_names] $grid_met [array size grid_at] [expr {[llength $joint] ? "short" : "met"}]]
     say "Left for a next change: $::left_line"
     say ""
   } else {
