@@ -1,4 +1,4 @@
-# Spare cells and metal revision pairs of one level, against the plan of record
+# Spare cells and metal revision pairs of one level, against the plan of record and a change's record of connections
 
 set problems {}
 set lines {}
