@@ -6,6 +6,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include eco/coalesce/coalesce.mk
 include eco/saturate/saturate.mk
+include eco/saturate/saturate_tests.mk
 include flow/eco_trial.mk
 
 PYTHON ?= python3
@@ -21,6 +22,7 @@ help:
 	@echo "make bench        testbench, coverage and mutants on the RTL through the sign-off command"
 	@echo "make bench-coalesce  the coalesce revision's testbench and coverage on its patched RTL"
 	@echo "make coalesce-wrap  the coalesce revision's MERGES counter preset near its wrap and read over APB"
+	@echo "make saturate-sim  release 1.3's saturation simulation on the patched RTL of both revisions (SATURATE_RTL=, COALESCE_SATURATE_RTL=)"
 	@echo "make eco-trial    the saturating batch counter wired from spares on the routed lane (ECO_START_RESULTS=folder)"
 	@echo "make lane-place   lane partition through placement"
 	@echo "make top-place    top level through placement, lanes as blocks"
@@ -133,6 +135,6 @@ signoff:
 	done
 	$(MAKE) --no-print-directory handoff REVISIONS="$(REVISIONS)"
 
-ci: tools-present test reset-xcheck mutant-tests bench bench-coalesce coalesce-wrap lane-place spare-report-lane-check lane-prove early-lane top-synth early-top check-floorplan
+ci: tools-present test reset-xcheck mutant-tests bench bench-coalesce coalesce-wrap saturate-tb-patches-check saturate-sim lane-place spare-report-lane-check lane-prove early-lane top-synth early-top check-floorplan
 
 .PHONY: help cases test bench bench-coalesce readme-picture signoff signoff-revision signoff-lane signoff-top lane-gp early-lane early-top check-floorplan check-floorplan-top ci
