@@ -23,6 +23,7 @@ help:
 	@echo "make bench-coalesce  the coalesce revision's testbench and coverage on its patched RTL"
 	@echo "make coalesce-wrap  the coalesce revision's MERGES counter preset near its wrap and read over APB"
 	@echo "make saturate-sim  release 1.3's saturation simulation on the patched RTL of both revisions (SATURATE_RTL=, COALESCE_SATURATE_RTL=)"
+	@echo "make saturate-gates  the same on the changed top and lane netlists of both revisions, counters loaded through the scan chains"
 	@echo "make eco-trial    the saturating batch counter wired from spares on the routed lane (ECO_START_RESULTS=folder)"
 	@echo "make lane-place   lane partition through placement"
 	@echo "make top-place    top level through placement, lanes as blocks"

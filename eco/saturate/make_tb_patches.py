@@ -24,6 +24,15 @@ COMMON_EDITS = [
      "  bit pclk_stopped = 1'b0;\n"),
     ("      #(5ns) pclk = 1'b1;\n",
      "      #(5ns) pclk = !pclk_stopped;\n"),
+    ("  bit          out_closed = 1'b0;\n",
+     "  bit          out_closed = 1'b0;\n"
+     "  // Set while a netlist's counters are shifted in. The registered readies and the gather's valid flags are not\n"
+     "  // on the chains, so they follow the shifting data until one cycle after the load, with out_tready held low.\n"
+     "  bit          port_checks_paused = 1'b0;\n"),
+    ("    if (rst_n_sampled && rst_n) begin\n",
+     "    if (rst_n_sampled && rst_n && !port_checks_paused) begin\n"),
+    ("    hold_pending = rst_n_sampled && rst_n && out_tvalid === 1'b1 && out_tready !== 1'b1;\n",
+     "    hold_pending = rst_n_sampled && rst_n && !port_checks_paused && out_tvalid === 1'b1 && out_tready !== 1'b1;\n"),
     ("  task automatic read_preset_counters(",
      HELD + "  task automatic read_preset_counters("),
     ("    if (value != preset_drops_value + drops_offset)\n"
@@ -170,10 +179,9 @@ SATURATE_RUN = """\
       fail("run saturate needs a counter loader bound into the bench");
       finish_bench();
     end
-    foreach (saturate_step_time[id])
-      saturate_step_time[id] = 0;
     ready_mode = READY_LOW;
     repeat (4) @(posedge clk);
+    port_checks_paused = 1'b1;
     saturate_loads = 0;
     @(negedge clk);
     ->saturate_request;
@@ -182,7 +190,12 @@ SATURATE_RUN = """\
       @(posedge clk);
     if (saturate_loads != saturate_parts)
       fail($sformatf("the counter loader finished %0d of %0d parts", saturate_loads, saturate_parts));
+
+    // Shifted data can pass all ones on the way in, so the watch starts after the load.
+    foreach (saturate_step_time[id])
+      saturate_step_time[id] = 0;
     repeat (4) @(posedge clk);
+    port_checks_paused = 1'b0;
     ready_mode = READY_HIGH;
   endtask
 
