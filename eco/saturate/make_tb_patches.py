@@ -161,6 +161,11 @@ SATURATE_RUN = """\
     saturate_value[id] = value;
   endfunction
 
+  // A counter preset in the top half-word of all ones must run into all ones, others carry into bit 31.
+  function automatic bit near_all_ones(int id);
+    return saturate_enable[id] && saturate_value[id][31:16] == 16'hFFFF;
+  endfunction
+
   task automatic saturate_core_reset();
     stop_streams();
     #(0.31ns);
@@ -288,17 +293,17 @@ SATURATE_RUN = """\
     $display("%s: %0d entries checked in %0d output beats", case_dir, entries_checked, out_log_count);
     check_idle();
 
-    // every preset counter must have been driven past all ones
+    // every counter preset near all ones must have been driven past them
     for (int id = 0; id < SATURATE_COUNTERS; id++) begin
       events = phase_events(id);
-      if (saturate_enable[id] && events >= 0 && longint'(saturate_value[id]) + events <= longint'(ALL_ONES))
+      if (near_all_ones(id) && events >= 0 && longint'(saturate_value[id]) + events <= longint'(ALL_ONES))
         fail($sformatf("%s sees %0d events from %h, which do not pass all ones", counter_name(id), events,
                        saturate_value[id]));
     end
     check_held_counters("after the phase");
     repeat (500) @(posedge clk);
     for (int id = 0; id < SATURATE_COUNTERS; id++) begin
-      if (!saturate_enable[id])
+      if (!near_all_ones(id))
         continue;
       read_register(saturate_address(id), value);
       if (value !== ALL_ONES)
@@ -327,7 +332,8 @@ SATURATE_RUN = """\
 
   // Each lane counter is preset in one lane of the batches phase, which gives every lane and SEL_ERRORS their
   // events, and the lane of segment 0 takes SEGMENTS for the read across the step. ERRORS sees one event a lane
-  // there, so its step to all ones is played in the errors phase, together with DROPS.
+  // there, so its step to all ones is played in the errors phase, together with DROPS, while SEGMENTS of the same
+  // lanes carries into bit 31 and must go on counting.
   task automatic run_saturate();
     int first;
     max_cycles = max_cycles > 2000000 ? max_cycles : 2000000;
@@ -346,6 +352,8 @@ SATURATE_RUN = """\
     clear_presets();
     for (int lane = 0; lane < 4; lane++)
       preset(8 * lane + int'(STS_ERRORS), 32'hFFFF_FFFE);
+    for (int lane = 0; lane < 5; lane++)
+      preset(8 * lane + int'(STS_SEGMENTS), 32'h7FFF_FFFE);
     preset(SATURATE_DROPS, 32'hFFFF_FFFE);
     saturate_play("errors", -1);
 {extra_plays}  endtask

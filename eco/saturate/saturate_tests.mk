@@ -38,7 +38,7 @@ mkdir -p $(SATURATE_SIM_DIR)/$(1)
 cd $(SATURATE_SIM_DIR)/$(1) && $(SIMULATE) $(call simulator_threads,$(TOOL_THREADS)) -f files.f --top sge_tb --seed 1 \
 	$(call simulator_define,SATURATE_LANE_COUNTERS=$(5)) +test=saturate +max_cycles=$(SATURATE_MAX_CYCLES) \
 	+cases=$(PROJECT_ROOT)/tests/cases > simulation.log 2>&1 || { tail -n 30 simulation.log; exit 1; }
-grep -E "read across|reads ffffffff after the phase|counts [0-9]+ after" $(SATURATE_SIM_DIR)/$(1)/simulation.log
+grep -E "read across|from [0-9a-f]+ reads|counts [0-9]+ after" $(SATURATE_SIM_DIR)/$(1)/simulation.log
 grep -qx "BENCH PASS" $(SATURATE_SIM_DIR)/$(1)/simulation.log || { tail -n 30 $(SATURATE_SIM_DIR)/$(1)/simulation.log; exit 1; }
 endef
 
@@ -82,7 +82,7 @@ $(PYTHON) $(SATURATE_CHAIN_MAP) --top $(2) --lane $(3) --chain-report $(4) --lan
 cd $(SATURATE_GATES_DIR)/$(1) && $(SIMULATE_GATES) $(call simulator_threads,$(TOOL_THREADS)) -f files.f --top sge_tb \
 	--seed 1 +test=saturate +max_cycles=$(SATURATE_MAX_CYCLES) +cases=$(PROJECT_ROOT)/tests/cases \
 	+scan_map=$(SATURATE_GATES_DIR)/$(1)/chains.txt > simulation.log 2>&1 || { tail -n 30 simulation.log; exit 1; }
-grep -E "scan load|read across|reads ffffffff after the phase|counts [0-9]+ after" $(SATURATE_GATES_DIR)/$(1)/simulation.log
+grep -E "scan load|read across|from [0-9a-f]+ reads|counts [0-9]+ after" $(SATURATE_GATES_DIR)/$(1)/simulation.log
 grep -qx "BENCH PASS" $(SATURATE_GATES_DIR)/$(1)/simulation.log || { tail -n 30 $(SATURATE_GATES_DIR)/$(1)/simulation.log; exit 1; }
 endef
 
