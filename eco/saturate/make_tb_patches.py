@@ -331,7 +331,8 @@ SATURATE_RUN = """\
   endtask
 
   // Each lane counter is preset in one lane of the batches phase, which gives every lane and SEL_ERRORS their
-  // events, and the lane of segment 0 takes SEGMENTS for the read across the step. ERRORS sees one event a lane
+  // events, and the lane of segment 0 takes SEGMENTS for the read across the step. CLASHES has no expected count,
+  // so it is preset only where it must hold. ERRORS sees one event a lane
   // there, so its step to all ones is played in the errors phase, together with DROPS, while SEGMENTS of the same
   // lanes carries into bit 31 and must go on counting.
   task automatic run_saturate();
@@ -356,6 +357,16 @@ SATURATE_RUN = """\
       preset(8 * lane + int'(STS_SEGMENTS), 32'h7FFF_FFFE);
     preset(SATURATE_DROPS, 32'hFFFF_FFFE);
     saturate_play("errors", -1);
+
+    // the batches phase again with one counter of each lane and SEL_ERRORS carrying into bit 31
+    clear_presets();
+    preset(8 * first + int'(STS_SEGMENTS), 32'h7FFF_FFFE);
+    preset(8 * ((first + 1) % N_LANES) + int'(STS_INTERSECTIONS), 32'h7FFF_FFF0);
+    preset(8 * ((first + 2) % N_LANES) + int'(STS_OUT_BEATS), 32'h7FFF_FFF0);
+    preset(8 * ((first + 3) % N_LANES) + int'(STS_ERRORS), 32'h7FFF_FFFF);
+    preset(8 * ((first + 5) % N_LANES) + int'(STS_BATCHES), 32'h7FFF_FFFC);
+    preset(SATURATE_SEL_ERRORS, 32'h7FFF_FFFD);
+    saturate_play("batches", -1);
 {extra_plays}  endtask
 
 """
@@ -363,10 +374,10 @@ SATURATE_RUN = """\
 MERGES_EVENTS = "      COUNTER_MERGES: return cfg(CFG_MERGES + lane);\n"
 
 MERGES_PLAY = """
-    // MERGES of every lane, with 15 to 17 merges a lane
+    // MERGES, with 15 to 17 merges a lane, held at all ones in half the lanes and carried into bit 31 in the others
     clear_presets();
     for (int lane = 0; lane < N_LANES; lane++)
-      preset(8 * lane + COUNTER_MERGES, 32'hFFFF_FFF8);
+      preset(8 * lane + COUNTER_MERGES, lane < N_LANES / 2 ? 32'hFFFF_FFF8 : 32'h7FFF_FFF8);
     saturate_play("coalesce_wrap", -1);
 """
 
