@@ -2,6 +2,7 @@
 """Own tests of the sign-off's surviving mutants: simulation runs and equivalence proofs."""
 
 import argparse
+import glob
 import json
 import os
 import shutil
@@ -89,6 +90,41 @@ MUTANTS = {
         "new": "    lane_valid <= send ? lane_mask : '0;",
         "scope": "sge_top",
     },
+}
+
+# Mutants in release 1.3's new logic, each as one edit of a patched tree's RTL and
+# each tried on both revisions' trees. The saturation run answers the hold
+# conditions, and the errors run, whose REVISION checks are the sign-off
+# bench's own, answers the metal revision.
+SATURATE_HOLD = "end else if (event_pulse[k] && !(&counter[k])) begin"
+DROPS_HOLD = ".request (drop_request && !(&drops)),"
+SEL_ERRORS_HOLD = ".request (error_request && !(&errors)),"
+SATURATE_MUTANTS = {
+    "lane_hold_removed": ("rtl/sge_lane_status.sv", SATURATE_HOLD,
+                          "end else if (event_pulse[k]) begin", "saturate"),
+    "lane_hold_or": ("rtl/sge_lane_status.sv", SATURATE_HOLD,
+                     "end else if (event_pulse[k] || !(&counter[k])) begin", "saturate"),
+    "lane_hold_any_bit": ("rtl/sge_lane_status.sv", SATURATE_HOLD,
+                          "end else if (event_pulse[k] && !(|counter[k])) begin", "saturate"),
+    "lane_hold_counter_0": ("rtl/sge_lane_status.sv", SATURATE_HOLD,
+                            "end else if (event_pulse[k] && !(&counter[0])) begin", "saturate"),
+    "lane_hold_low_bits": ("rtl/sge_lane_status.sv", SATURATE_HOLD,
+                           "end else if (event_pulse[k] && !(&counter[k][30:0])) begin", "saturate"),
+    "drops_hold_removed": ("rtl/sge_seg_in.sv", DROPS_HOLD, ".request (drop_request),", "saturate"),
+    "drops_hold_or": ("rtl/sge_seg_in.sv", DROPS_HOLD, ".request (drop_request || !(&drops)),", "saturate"),
+    "drops_hold_inverted": ("rtl/sge_seg_in.sv", DROPS_HOLD, ".request (drop_request && (&drops)),", "saturate"),
+    "drops_hold_low_bits": ("rtl/sge_seg_in.sv", DROPS_HOLD, ".request (drop_request && !(&drops[30:0])),",
+                            "counter_wrap"),
+    "sel_errors_hold_removed": ("rtl/sge_sel_decode.sv", SEL_ERRORS_HOLD, ".request (error_request),", "saturate"),
+    "sel_errors_hold_or": ("rtl/sge_sel_decode.sv", SEL_ERRORS_HOLD, ".request (error_request || !(&errors)),",
+                           "saturate"),
+    "sel_errors_hold_inverted": ("rtl/sge_sel_decode.sv", SEL_ERRORS_HOLD,
+                                 ".request (error_request && (&errors)),", "saturate"),
+    "sel_errors_hold_low_bits": ("rtl/sge_sel_decode.sv", SEL_ERRORS_HOLD,
+                                 ".request (error_request && !(&errors[30:0])),", "saturate"),
+    "metal_bit_0_low": ("rtl/sge_regs.sv", ".VALUE (b == 0)", ".VALUE (1'b0)", "errors"),
+    "metal_bits_high": ("rtl/sge_metal_bit.sv", "assign value = VALUE ? high : low;", "assign value = high;",
+                        "errors"),
 }
 
 # Proof scopes: sources, clocks and the resets held during the reset cycles
@@ -184,6 +220,62 @@ def simulate(args):
     for design, test, result, wanted, seconds in rows:
         print(f"mutant-tests: {design:20s} {test:14s} {result:5s} (wanted {wanted}) {seconds:6.1f} s")
     print(f"mutant-tests: {'PASS' if good else 'FAIL'}")
+    return 0 if good else 1
+
+
+# Mutants of the saturating counters, on the patched trees
+
+def simulate_tree(rtl, tree, design, test, lane_counters, log, threads):
+    files = json.load(open(os.path.join(ROOT, design)))["files"]
+    file_list = log.replace(".log", ".f")
+    models = sorted(glob.glob(os.path.join(tree, "tb/macros/*.sv")) + glob.glob(os.path.join(tree, "tb/cells/*.sv"))
+                    + glob.glob(os.path.join(ROOT, "scripts/cells/*.sv")))
+    bench = [os.path.join(tree, path) for path in BENCH] + [os.path.join(ROOT, "scripts/saturate_load_rtl.sv")]
+    with open(file_list, "w") as handle:
+        for path in files:
+            handle.write(os.path.join(rtl, os.path.basename(path)) + "\n")
+        for path in models + bench:
+            handle.write(path + "\n")
+    status, seconds = run(["poppy", "sim", "--threads", str(threads), "--build-threads", str(threads),
+                           "-f", file_list, "--top", "sge_tb", "--seed", "1",
+                           f"+define+SATURATE_LANE_COUNTERS={lane_counters}", f"+test={test}", "+max_cycles=2000000",
+                           f"+cases={os.path.join(ROOT, 'tests/cases')}"], log)
+    lines = [line.strip() for line in open(log, errors="replace") if line.strip()]
+    passed = status == 0 and "BENCH PASS" in lines and "BENCH FAIL" not in lines
+    return passed, seconds
+
+
+def saturate(args):
+    os.makedirs(args.out, exist_ok=True)
+    trees = [("base", args.tree, "designs/sge_top_saturate.json", 6),
+             ("coalesce", args.coalesce_tree, "designs/sge_top_coalesce_saturate.json", 7)]
+    rows = []
+    good = True
+    for revision, tree, design, lane_counters in trees:
+        for test in sorted({mutant[3] for mutant in SATURATE_MUTANTS.values()}):
+            log = os.path.join(args.out, f"{revision}.design.{test}.log")
+            passed, seconds = simulate_tree(os.path.join(tree, "rtl"), tree, design, test, lane_counters, log,
+                                            args.threads)
+            rows.append((revision, "design", test, "pass" if passed else "FAIL", "pass", seconds))
+            good &= passed
+        for name, (path, old, new, test) in SATURATE_MUTANTS.items():
+            copy = os.path.join(args.out, f"{revision}.{name}")
+            shutil.rmtree(copy, ignore_errors=True)
+            shutil.copytree(os.path.join(tree, "rtl"), os.path.join(copy, "rtl"))
+            source = os.path.join(copy, path)
+            text = open(source).read()
+            if text.count(old) != 1:
+                sys.exit(f"{name}: the edit does not match {path} of the {revision} tree exactly once")
+            open(source, "w").write(text.replace(old, new))
+            log = os.path.join(args.out, f"{revision}.{name}.{test}.log")
+            passed, seconds = simulate_tree(os.path.join(copy, "rtl"), tree, design, test, lane_counters, log,
+                                            args.threads)
+            rows.append((revision, name, test, "pass" if passed else "fail", "fail", seconds))
+            good &= not passed
+    for revision, name, test, result, wanted, seconds in rows:
+        print(f"mutant-tests-saturate: {revision:8s} {name:24s} {test:12s} {result:5s} (wanted {wanted}) "
+              f"{seconds:6.1f} s")
+    print(f"mutant-tests-saturate: {'PASS' if good else 'FAIL'}")
     return 0 if good else 1
 
 
@@ -295,13 +387,19 @@ def prove(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("step", choices=["simulate", "prove"])
+    parser.add_argument("step", choices=["simulate", "prove", "saturate"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--budget", type=int, default=600, help="seconds for each proof")
     parser.add_argument("--mutant", action="append", help="prove only these")
+    parser.add_argument("--tree", help="patched tree of the saturating counters, base revision")
+    parser.add_argument("--coalesce-tree", help="patched tree of the saturating counters, coalesce revision")
     args = parser.parse_args()
     args.out = os.path.realpath(args.out)
+    if args.step == "saturate":
+        if not args.tree or not args.coalesce_tree:
+            parser.error("saturate needs --tree and --coalesce-tree")
+        return saturate(args)
     return simulate(args) if args.step == "simulate" else prove(args)
 
 

@@ -13,3 +13,12 @@ mutant-proofs:
 		--budget $(MUTANT_PROOF_BUDGET)
 
 .PHONY: mutant-tests mutant-proofs
+
+# Mutants in release 1.3's saturating counters and metal revision, against the
+# saturation run and the errors run on both revisions' patched trees
+mutant-tests-saturate:
+	$(MAKE) --no-print-directory saturate-tree
+	$(MUTANT_CHECKS) saturate --out $(BUILD_DIR)/mutant-tests-saturate --threads $(TOOL_THREADS) \
+		--tree $(BUILD_DIR)/saturate/tree --coalesce-tree $(BUILD_DIR)/coalesce_saturate/tree
+
+.PHONY: mutant-tests-saturate
