@@ -24,6 +24,7 @@ help:
 	@echo "make coalesce-wrap  the coalesce revision's MERGES counter preset near its wrap and read over APB"
 	@echo "make saturate-sim  release 1.3's saturation simulation on the patched RTL of both revisions (SATURATE_RTL=, COALESCE_SATURATE_RTL=)"
 	@echo "make saturate-gates  the same on the changed top and lane netlists of both revisions, counters loaded through the scan chains"
+	@echo "make mutant-tests-saturate  mutants of the saturating counters against the saturation run"
 	@echo "make eco-trial    the saturating batch counter wired from spares on the routed lane (ECO_START_RESULTS=folder)"
 	@echo "make lane-place   lane partition through placement"
 	@echo "make top-place    top level through placement, lanes as blocks"
@@ -136,6 +137,6 @@ signoff:
 	done
 	$(MAKE) --no-print-directory handoff REVISIONS="$(REVISIONS)"
 
-ci: tools-present test reset-xcheck mutant-tests bench bench-coalesce coalesce-wrap saturate-tb-patches-check saturate-sim lane-place spare-report-lane-check lane-prove early-lane top-synth early-top check-floorplan
+ci: tools-present test reset-xcheck mutant-tests bench bench-coalesce coalesce-wrap saturate-tb-patches-check saturate-sim mutant-tests-saturate lane-place spare-report-lane-check lane-prove early-lane top-synth early-top check-floorplan
 
 .PHONY: help cases test bench bench-coalesce readme-picture signoff signoff-revision signoff-lane signoff-top lane-gp early-lane early-top check-floorplan check-floorplan-top ci
