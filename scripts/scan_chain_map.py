@@ -13,7 +13,6 @@ PASS_CELLS = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 
 LANE_COUNTER = re.compile(r"^u_status\.counter\[(\d)\]\[(\d+)\]\$")
-TOP_COUNTERS = {"u_seg_in.drops": "drops", "u_sel_decode.errors": "sel_errors"}
 TOP_COUNTER = re.compile(r"^(u_seg_in\.drops|u_sel_decode\.errors)\[(\d+)\]\$")
 
 
@@ -100,13 +99,6 @@ def parse(path):
                     module.loads.setdefault(net, []).append((instance, bit_pin))
         position += 1
     return modules
-
-
-OUTPUT_PINS = {"Y", "QN", "GCLK", "H", "L", "SN", "CON", "Q"}
-
-
-def is_input(cell, pin):
-    return pin.split("[")[0] not in OUTPUT_PINS and not cell.startswith("sge_lane")
 
 
 class Tracer:

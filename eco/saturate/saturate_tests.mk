@@ -86,10 +86,12 @@ grep -E "scan load|read across|from [0-9a-f]+ reads|counts [0-9]+ after" $(SATUR
 grep -qx "BENCH PASS" $(SATURATE_GATES_DIR)/$(1)/simulation.log || { tail -n 30 $(SATURATE_GATES_DIR)/$(1)/simulation.log; exit 1; }
 endef
 
-saturate-gates-base: $(SATURATE_TREE)/applied $(SCAN_DIR)/cells.f $(SATURATE_SCAN_LOADER) $(SATURATE_CHAIN_MAP)
+saturate-gates-base: $(SATURATE_TOP_NETLIST) $(SATURATE_LANE_NETLIST) $(SATURATE_TREE)/applied $(SCAN_DIR)/cells.f \
+		$(SATURATE_SCAN_LOADER) $(SATURATE_CHAIN_MAP)
 	$(call saturate_gate_run,base,$(SATURATE_TOP_NETLIST),$(SATURATE_LANE_NETLIST),$(SATURATE_TOP_CHAINS),$(SATURATE_TREE),6)
 
-saturate-gates-coalesce: $(COALESCE_SATURATE_TREE)/applied $(SCAN_DIR)/cells.f $(SATURATE_SCAN_LOADER) $(SATURATE_CHAIN_MAP)
+saturate-gates-coalesce: $(COALESCE_SATURATE_TOP_NETLIST) $(COALESCE_SATURATE_LANE_NETLIST) \
+		$(COALESCE_SATURATE_TREE)/applied $(SCAN_DIR)/cells.f $(SATURATE_SCAN_LOADER) $(SATURATE_CHAIN_MAP)
 	$(call saturate_gate_run,coalesce,$(COALESCE_SATURATE_TOP_NETLIST),$(COALESCE_SATURATE_LANE_NETLIST),$(COALESCE_SATURATE_TOP_CHAINS),$(COALESCE_SATURATE_TREE),7)
 
 saturate-gates: saturate-gates-base saturate-gates-coalesce
