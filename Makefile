@@ -8,6 +8,7 @@ include flow/handoff.mk
 include flow/sums.mk
 include eco/coalesce/coalesce.mk
 include eco/saturate/saturate.mk
+include eco/saturate/saturate_tests.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -23,6 +24,9 @@ help:
 	@echo "make bench-coalesce  the coalesce revision's testbench and coverage on its patched RTL"
 	@echo "make coalesce-wrap  the coalesce revision's MERGES counter preset near its wrap and read over APB"
 	@echo "make saturate-tree  release 1.3's patched RTL and testbench, both revisions (saturate-patches writes the RTL patches)"
+	@echo "make saturate-sim  release 1.3's saturation simulation on the patched RTL of both revisions (SATURATE_RTL=, COALESCE_SATURATE_RTL=)"
+	@echo "make saturate-gates  the same on the changed top and lane netlists of both revisions, counters loaded through the scan chains"
+	@echo "make mutant-tests-saturate  mutants of the saturating counters against the saturation run"
 	@echo "make change-layout REVISION=saturate|coalesce_saturate  release 1.3's metal-only change on the routed 1.2 layouts"
 	@echo "make lane-place   lane partition through placement"
 	@echo "make top-place    top level through placement, lanes as blocks"
@@ -154,6 +158,6 @@ signoff: $(REVISION_SIGNOFFS)
 	$(MAKE) --no-print-directory handoff REVISIONS="$(RELEASE_REVISIONS) $(CHANGE_REVISIONS)"
 	$(MAKE) --no-print-directory release-sums RELEASE=1.3 RELEASE_SUMS=$(BUILD_DIR)/release-1.3.sha256
 
-ci: tools-present test reset-xcheck mutant-tests bench bench-coalesce coalesce-wrap lane-place spare-report-lane-check lane-prove early-lane top-synth early-top check-floorplan
+ci: tools-present test reset-xcheck mutant-tests bench bench-coalesce coalesce-wrap saturate-tb-patches-check saturate-sim mutant-tests-saturate lane-place spare-report-lane-check lane-prove early-lane top-synth early-top check-floorplan
 
 .PHONY: help cases test bench bench-coalesce readme-picture signoff signoff-revision signoff-lane signoff-top signoff-layouts $(REVISION_SIGNOFFS) lane-gp early-lane early-top check-floorplan check-floorplan-top ci
