@@ -30,3 +30,8 @@ ifneq ($(filter $(REVISION),$(CHANGE_REVISIONS)),)
 	$(LANE_RESULTS)/$(stage) $(TOP_RESULTS)/$(stage)) \
 	$(LANE_DIR)/floorplan.mk $(LANE_DIR)/base_floorplan.txt $(TOP_DIR)/floorplan.mk $(TOP_DIR)/base_floorplan.txt
 endif
+
+# Own checks that only a changed revision has
+saturate_CHECKS := saturate-gates-base
+coalesce_saturate_CHECKS := saturate-gates-coalesce
+REVISION_CHECKS = $($(REVISION)_CHECKS)
