@@ -57,7 +57,8 @@ with_sums = $(SATURATE_MAKE) saturate-sums-before && \
 saturate-lane-final:
 	$(call with_sums,saturate-lane-steps)
 
-saturate-top-final:
+# Both levels, the lane first
+saturate-top-final change-layout:
 	$(call with_sums,saturate-top-steps)
 
 # Start of each level
@@ -196,7 +197,7 @@ saturate-top-steps: $(TOP_DIR)/final.done
 
 FORCE:
 
-.PHONY: saturate-lane-final saturate-top-final saturate-lane-steps saturate-top-steps \
+.PHONY: saturate-lane-final saturate-top-final change-layout saturate-lane-steps saturate-top-steps \
 	saturate-sums-before saturate-sums-after FORCE
 
 endif
