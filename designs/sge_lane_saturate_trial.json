@@ -1,91 +1,0 @@
-{
-  "top": "sge_lane",
-  "files": [
-    "build/saturate_trial/tree/rtl/sge_pkg.sv",
-    "build/saturate_trial/tree/rtl/sge_sync.sv",
-    "build/saturate_trial/tree/rtl/sge_clock_gate.sv",
-    "build/saturate_trial/tree/rtl/sge_sram_64x256.sv",
-    "build/saturate_trial/tree/rtl/sge_rf_128x64.sv",
-    "build/saturate_trial/tree/rtl/sge_rf_64x64.sv",
-    "build/saturate_trial/tree/rtl/sge_intake.sv",
-    "build/saturate_trial/tree/rtl/sge_header.sv",
-    "build/saturate_trial/tree/rtl/sge_payload.sv",
-    "build/saturate_trial/tree/rtl/sge_delta.sv",
-    "build/saturate_trial/tree/rtl/sge_ranges.sv",
-    "build/saturate_trial/tree/rtl/sge_merge.sv",
-    "build/saturate_trial/tree/rtl/sge_trim.sv",
-    "build/saturate_trial/tree/rtl/sge_lane_status.sv",
-    "build/saturate_trial/tree/rtl/sge_lane.sv"
-  ],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "bench": {
-    "top": "sge_tb",
-    "files": [
-      "build/saturate_trial/tree/rtl/sge_reset_bypass.sv",
-      "build/saturate_trial/tree/rtl/sge_reset_sync.sv",
-      "build/saturate_trial/tree/rtl/sge_count_enable.sv",
-      "build/saturate_trial/tree/rtl/sge_seg_in.sv",
-      "build/saturate_trial/tree/rtl/sge_sel_decode.sv",
-      "build/saturate_trial/tree/rtl/sge_gather.sv",
-      "build/saturate_trial/tree/rtl/sge_metal_bit.sv",
-      "build/saturate_trial/tree/rtl/sge_regs.sv",
-      "build/saturate_trial/tree/rtl/sge_ctrl.sv",
-      "build/saturate_trial/tree/rtl/sge_top.sv",
-      "build/saturate_trial/tree/tb/sge_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "instance": "dut.g_lane[0].u_lane",
-    "plusargs": [
-      "+test=workload",
-      "+test=intake",
-      "+test=latency",
-      "+test=batches",
-      "+test=errors",
-      "+test=mask",
-      "+test=bank",
-      "+test=share",
-      "+test=random",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=tlast"
-    ]
-  },
-  "flow": {
-    "config": "flow/sge_lane/config.mk",
-    "sdc": [
-      "constraints/sge_lane.func.sdc"
-    ]
-  },
-  "inc": [],
-  "spec": "doc/plan.rst",
-  "model": "model/sge_model.py",
-  "macros": [
-    "fakeram7_64x256",
-    "fakeregfile_128x64",
-    "fakeregfile_64x64"
-  ],
-  "platform": "asap7",
-  "goal": {
-    "figure": "setup_slack_ns",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
