@@ -295,6 +295,19 @@ proc spare {cluster half short index} {
   return $inst
 }
 
+proc free_spare {inst cluster} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      return 0
+    }
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_${cluster}_lo_* [$net getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Wires of the change for the prediction, one row a net
 set wire_rows {}
 proc wire_row {counter part net driver kept pins length} {
@@ -553,6 +566,7 @@ foreach group $counters {
 }
 
 # Wires of every counter, one row a net
+set taken_gates {}
 foreach group $counters {
   array unset bit_flop
   array set bit_flop $flops($group)
@@ -566,10 +580,35 @@ foreach group $counters {
     set last_cell($group) [spare $group a NOR2x2 0]
     set gate_cell($group) [spare $group a OR2x2 0]
     set saturation_net($group) eco_${group}_saturated
-  } else {
+  } elseif {$level eq "lane"} {
     set last_cell($group) [spare $group a OR2x2 0]
     set gate_cell($group) [spare $group a AND2x2 0]
     set saturation_net($group) eco_${group}_not_saturated
+  } else {
+    # At the top the AND2 sits on the request's path into the kept buffer,
+    # which had little setup slack to spare in the coalesce top, so the free
+    # AND2 of the level that adds the least wire to that path is taken.
+    set last_cell($group) [spare $group a OR2x2 0]
+    set request_driver [[driver_of $request_net($group)] getInst]
+    set best ""
+    foreach inst [$block getInsts] {
+      if {![regexp {^spare_(.+)_AND2x2_\d+$} [$inst getName] -> cluster] || [lsearch -exact $taken_gates $inst] >= 0
+          || ![free_spare $inst $cluster]} {
+        continue
+      }
+      set detour [expr {[distance [centre $request_driver] [centre $inst]] + [distance [centre $inst] [centre $kept_cell($group)]]}]
+      if {$best eq "" || $detour < $best_detour} {
+        set best $inst
+        set best_detour $detour
+      }
+    }
+    if {$best eq ""} {
+      fail "no free AND2 for $group"
+    }
+    set gate_cell($group) $best
+    lappend taken_gates $best
+    set saturation_net($group) eco_${group}_not_saturated
+    puts $record "  $group takes [$best getName], [um $best_detour] um from the request's driver to the kept cell"
   }
   if {$level eq "lane"} {
     lassign $chosen($group) net sense moved
@@ -605,8 +644,10 @@ foreach group $counters {
     wire_row $group detect eco_${group}_${half}_half_full_n $nand4_cell($group,$half) 0 \
       [pin_capacitance $last_cell($group) $pin] [distance [centre $nand4_cell($group,$half)] [centre $last_cell($group)]]
   }
-  wire_row $group detect $saturation_net($group) $last_cell($group) 0 [pin_capacitance $gate_cell($group) B] \
-    [distance [centre $last_cell($group)] [centre $gate_cell($group)]]
+  set saturation_pin [expr {$level eq "lane" ? "B" : "A"}]
+  set saturation_part [expr {$level eq "lane" || [$gate_cell($group) getName] eq "spare_${group}_a_AND2x2_0" ? "detect" : "added"}]
+  wire_row $group $saturation_part $saturation_net($group) $last_cell($group) 0 \
+    [pin_capacitance $gate_cell($group) $saturation_pin] [distance [centre $last_cell($group)] [centre $gate_cell($group)]]
 
   # Beyond the detect tree
   if {$level eq "lane"} {
@@ -619,7 +660,7 @@ foreach group $counters {
     set request_driver [[driver_of $request_net($group)] getInst]
     wire_row $group added [$request_net($group) getName] $request_driver \
       [expr {[net_load $request_net($group)] - [pin_capacitance $kept_cell($group) A]}] \
-      [pin_capacitance $gate_cell($group) A] [branch_length $request_net($group) [centre $gate_cell($group)]]
+      [pin_capacitance $gate_cell($group) B] [branch_length $request_net($group) [centre $gate_cell($group)]]
     wire_row $group added eco_${group}_enable $gate_cell($group) 0 [pin_capacitance $kept_cell($group) A] \
       [distance [centre $gate_cell($group)] [centre $kept_cell($group)]]
   }
@@ -752,8 +793,7 @@ foreach group $counters {
   }
 
   # Gate
-  # Saturated (NOR2) or not-saturated (OR2) arrives last, so it takes the
-  # gate's faster input (B), and the event or request takes A.
+  # In the lane saturated arrives last and takes the gate's faster input (B).
   set saturation [new_net $saturation_net($group)]
   connect_pin $last_cell($group) A [lindex $half_nets 0]
   connect_pin $last_cell($group) B [lindex $half_nets 1]
@@ -778,9 +818,10 @@ foreach group $counters {
     }
     set moved_count [llength $moved]
   } else {
+    # The request is the late input here, so it takes B.
     set enable [new_net eco_${group}_enable]
-    connect_pin $gate_cell($group) A $request_net($group)
-    connect_pin $gate_cell($group) B $saturation
+    connect_pin $gate_cell($group) A $saturation
+    connect_pin $gate_cell($group) B $request_net($group)
     connect_pin $gate_cell($group) Y $enable
     connect_pin $kept_cell($group) A $enable
     set moved_count 1
