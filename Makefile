@@ -9,6 +9,7 @@ include flow/sums.mk
 include eco/coalesce/coalesce.mk
 include eco/saturate/saturate.mk
 include eco/saturate/saturate_tests.mk
+include flow/saturate.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -144,6 +145,7 @@ signoff-layouts: tools-present
 	done
 	$(MAKE) --no-print-directory release-sums-check RELEASE=1.2
 	for revision in $(CHANGE_REVISIONS); do \
+		$(MAKE) --no-print-directory lane-synth top-synth REVISION=$$revision && \
 		$(MAKE) --no-print-directory change-layout REVISION=$$revision || exit 1; \
 	done
 
