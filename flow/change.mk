@@ -21,12 +21,13 @@ coalesce_saturate_LANE_VIEWS := $(BUILD_DIR)/coalesce_saturate/sge_lane/abstract
 coalesce_saturate_TOP_RESULTS := $(call change_results,coalesce_saturate,top)
 coalesce_saturate_TOP_VIEWS := $(BUILD_DIR)/coalesce_saturate/sge_top/views
 
-# The flow's stage databases never exist in a changed revision's folders. Marked
-# intermediate, they are not built as long as the change's final layout is newer
-# than what the stages would be built from, so that the sign-off and the own
-# checks can name the final layout without starting the flow in those folders.
+# The flow's stage databases before routing never exist in a changed
+# revision's folders (placement is the start's copy). Marked intermediate, they
+# are not built as long as the databases after them are newer than what the
+# stages would be built from, so that the sign-off and the own checks can name
+# the final layout without starting the flow in those folders.
 ifneq ($(filter $(REVISION),$(CHANGE_REVISIONS)),)
-.INTERMEDIATE: $(foreach stage,1_2_yosys.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb,\
+.INTERMEDIATE: $(foreach stage,1_2_yosys.v 2_floorplan.odb 4_cts.odb 5_route.odb,\
 	$(LANE_RESULTS)/$(stage) $(TOP_RESULTS)/$(stage)) \
 	$(LANE_DIR)/floorplan.mk $(LANE_DIR)/base_floorplan.txt $(TOP_DIR)/floorplan.mk $(TOP_DIR)/base_floorplan.txt
 endif
@@ -35,3 +36,12 @@ endif
 saturate_CHECKS := saturate-gates-base
 coalesce_saturate_CHECKS := saturate-gates-coalesce
 REVISION_CHECKS = $($(REVISION)_CHECKS)
+
+# A changed layout keeps its start's cells, so utilization is the start's
+# netlist's, judged for base and reported beside the base for coalesce.
+saturate_TARGETS_NETLIST := $(BASE_LANE_RESULTS)/1_2_yosys.v
+coalesce_saturate_TARGETS_NETLIST := $(BUILD_DIR)/coalesce/sge_lane/results/asap7/sge_lane/coalesce/1_2_yosys.v
+ifneq ($(filter $(REVISION),$(CHANGE_REVISIONS)),)
+TARGETS_LANE_NETLIST := $($(REVISION)_TARGETS_NETLIST)
+TARGETS_BASE_LANE_NETLIST := $(if $(filter coalesce_saturate,$(REVISION)),$(BASE_LANE_RESULTS)/1_2_yosys.v)
+endif

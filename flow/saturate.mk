@@ -138,6 +138,14 @@ mkdir -p $(2)
 cp $(wildcard $(1)/[234]_*.rpt) $(2)/
 endef
 
+# The change keeps the start's placement, so the start's placed database
+# stands for the variant's own, which the scan rules name. It is copied after
+# the patched RTL's synthesis, so that make never takes it for older than the
+# netlist and runs the flow's earlier stages in this folder.
+define copy_placement
+cp $(1)/3_place.odb $(2)/3_place.odb
+endef
+
 # Lane
 LANE_ECO_LOGS := $(LANE_DIR)/logs/asap7/sge_lane/$(REVISION)
 
@@ -148,9 +156,10 @@ $(LANE_RESULTS)/6_1_fill.odb: $(START_COPY)/sge_lane/6_final.odb $(ECO_STAGE)
 # the pin shapes also on the drawn metal layers. The final report leaves the
 # constraints out, which are the start's.
 $(LANE_DIR)/final.done: $(LANE_RESULTS)/6_1_fill.odb $(LANE_SCRIPTS)/final_timing.tcl $(LANE_SCRIPTS)/gds_pins.py \
-		$(ECO_SCRIPTS)/eco_routed.tcl
+		$(ECO_SCRIPTS)/eco_routed.tcl $(LANE_NETLIST)
 	rm -f $@
 	$(call copy_reports,$(START_LANE_REPORTS),$(LANE_REPORTS))
+	$(call copy_placement,$(START_LANE_RESULTS),$(LANE_RESULTS))
 	$(LANE_FLOW) do-6_report
 	cp $(LANE_RESULTS)/6_1_fill.sdc $(LANE_RESULTS)/6_final.sdc
 	$(LANE_FLOW) do-gds
@@ -180,9 +189,11 @@ $(TOP_RESULTS)/6_1_fill.odb: $(START_COPY)/sge_top/6_final.odb $(LANE_DIR)/views
 	$(call eco_stage,top,$(START_COPY)/sge_top,$(TOP_RESULTS),$(TOP_ECO_LOGS),$(ECO_SS_LIBERTY) $(LANE_VIEWS)/sge_lane_SS.lib,$(TOP_SDC),$(TOP_COUNTERS),M2-M7,M4-M7,$(TOP_REVISION_PAIR))
 
 $(TOP_DIR)/final.done: $(TOP_RESULTS)/6_1_fill.odb $(LANE_DIR)/final.done $(TOP_SCRIPTS)/pre_final.tcl \
-		$(PROJECT_ROOT)/flow/scripts/final_timing.tcl $(PROJECT_ROOT)/flow/scripts/gds_pins.py $(ECO_SCRIPTS)/eco_routed.tcl
+		$(PROJECT_ROOT)/flow/scripts/final_timing.tcl $(PROJECT_ROOT)/flow/scripts/gds_pins.py $(ECO_SCRIPTS)/eco_routed.tcl \
+		$(TOP_NETLIST)
 	rm -f $@
 	$(call copy_reports,$(START_TOP_REPORTS),$(TOP_REPORTS))
+	$(call copy_placement,$(START_TOP_RESULTS),$(TOP_RESULTS))
 	$(TOP_FLOW) do-6_report
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
 	$(TOP_FLOW) do-gds LANE_GDS=$(LANE_RESULTS)/6_final.gds

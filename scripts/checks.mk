@@ -36,15 +36,18 @@ TOP_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/sge_top$(REVISION_SUFFIX)
 CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach macro,fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
+TARGETS_LANE_NETLIST ?= $(LANE_RESULTS)/1_2_yosys.v
+TARGETS_BASE_LANE_NETLIST ?= $(if $(REVISION_SUFFIX),$(BASE_LANE_RESULTS)/1_2_yosys.v)
+
 check-targets:
 	cd $(PROJECT_ROOT) && $(PYTHON) scripts/check_targets.py \
 		--lane-def $(LANE_RESULTS)/$(TARGETS_STAGE).def \
-		--lane-netlist $(LANE_RESULTS)/1_2_yosys.v \
+		--lane-netlist $(TARGETS_LANE_NETLIST) \
 		--top-def $(TOP_RESULTS)/$(TARGETS_STAGE).def \
 		--lane-signoff $(LANE_SIGNOFF_DIR) \
 		--top-signoff $(TOP_SIGNOFF_DIR) \
 		--package rtl/sge_pkg.sv \
-		$(if $(REVISION_SUFFIX),--base-lane-netlist $(BASE_LANE_RESULTS)/1_2_yosys.v) \
+		$(if $(TARGETS_BASE_LANE_NETLIST),--base-lane-netlist $(TARGETS_BASE_LANE_NETLIST)) \
 		--lef $(CELL_LEFS) $(wildcard $(LANE_VIEWS)/sge_lane.lef)
 
 # Flat timing across the hierarchy
