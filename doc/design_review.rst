@@ -18,7 +18,11 @@ Cases A1 to A5 come from the review of the area and power recovery plan of
 release 1.1, by one reviewer who had the requirements, the plan, the run
 records and the configurations. Cases B1 to B5 come from the review of the
 spare-cell and metal-only change plan of release 1.2, by one reviewer who had
-the requirements, the plan, the released RTL, flow and run records. Every case was accepted, and the plan, the Interface specification, the RTL or the scripts
+the requirements, the plan, the released RTL, flow and run records. Cases D1
+to D5 come from the review of the saturation change of release 1.3, by one
+reviewer who had the requirements, the plan, the released RTL, testbench,
+flow, trial record and the sign-off command's notes. Every case was
+accepted, and the plan, the Interface specification, the RTL or the scripts
 now carry the fix.
 
 The last column names what covers each case. A bench run that is named
@@ -549,5 +553,67 @@ as in the plan's section Verification.
        folder and lane views, which its top reads (plan, section Spare cells
        and metal-only changes). The trial writes only into its own folder
        and sums the released lane's outputs and views before and after.
-     - r20 for the lane (13 files unchanged); the top part stands for the
-       release run of the metal-only change
+     - r20 for the lane (13 files unchanged), and r21 for both levels of
+       both revisions (19 released files each unchanged)
+   * - D1
+     - High
+     - The saturation tests were planned through the sign-off's bench, which
+       may not reach inside the design, already has its twelve runs and is
+       flattened for mutants and netlists. Its preset binds lane counters 0
+       to 5 and ``DROPS`` only, so no run would show a counter held at all
+       ones, and every mutant in the new logic would survive.
+     - Own simulations. On the patched RTL of both revisions every counter,
+       ``SEL_ERRORS`` and ``MERGES`` included, is preset by hierarchy, and on
+       the changed netlists the counter flops are loaded through the scan
+       chains. ``REVISION`` is checked in the existing bench runs of the
+       patch, and own mutant runs answer the new logic's mutants.
+     - ``make saturate-sim`` (CI) and ``make saturate-gates`` (r21), each
+       failing on release 1.2's RTL and netlists; own mutant runs, 30 of 30
+       killed
+   * - D2
+     - High
+     - The rebuilt 1.2 starts were to be proved equal to the release by
+       sums of the hand-off, but no 1.2 manifest was committed, the hand-off
+       sums neither ``6_final.def`` nor ``6_final.odb``, and the GDS and SPEF
+       carry the time of writing, so the comparison fails on every clone or
+       proves nothing.
+     - SHA-256 sums of release 1.2's ``6_final.def`` and ``6_final.v`` at
+       both levels and revisions, built from commit 5765c36, are committed
+       in ``releases/1.2.sha256`` (``make release-sums``), and the release
+       run checks its rebuilt starts against them. GDS and SPEF are left out.
+       Release 1.3 writes the same sums for its own layouts.
+     - r21: the eight rebuilt files match before the change
+   * - D3
+     - Medium
+     - The spare report fails on a correct change, because a used spare is
+       off its tie net and connected, bit 0's low tie cell drives nothing and
+       its high one is connected, and twice the change within reach cannot
+       hold where ``DROPS`` had exactly four NAND4 and the base lane 13 for
+       12 needed.
+     - On a changed layout the report reads the change's record of
+       connections, accepts exactly those, fails on any other, checks the
+       unused spares as before and reports what is left against the plan's
+       bar for a next change.
+     - Spare report on the four changed layouts in r21; its fault run with
+       one unrecorded connection fails at both levels of both revisions
+   * - D4
+     - Medium
+     - The reach rows cover only the detect tree, so the wires that the
+       change adds beyond it (the event's QN to the OR2, the OR2 and INV to
+       the moved loads, 13 of them for ``SEGMENTS``, and at the top the
+       request to the AND2 and the AND2 to the kept buffer) are never
+       predicted, and a slew or setup miss shows only at sign-off, where no
+       cell may be resized.
+     - The change's stage sizes every new wire from the database and the
+       start's SPEF before routing and stops on one beyond its driver's
+       reach. After routing it writes each new net's routed length and slew
+       beside the prediction.
+     - The stage's prediction and routed records in r21
+   * - D5
+     - Low
+     - The plan's table of reconnected cells gave 75 and 88, where five
+       counters of 12 and ``SEGMENTS`` with its inverter of 13 make 73, and
+       ``MERGES`` brings 85.
+     - Table corrected.
+     - r21: 73 spares used in a base lane, 85 in a coalesce lane, 24 at each
+       top

@@ -836,7 +836,27 @@ them):
 - ``coalesce_wrap``, outside the sign-off's list: two plays with ``MERGES``
   preset, first to 0x7FFFFFF8, so that it carries into bit 31, then to
   0xFFFFFFFE, so that it wraps, each read over APB (``make coalesce-wrap``,
-  run in CI).
+  run in CI). From release 1.3 the second play expects ``MERGES`` to hold at
+  all ones.
+
+Release 1.3's saturation change is tested by our own runs, since the
+sign-off's bench may not reach inside the design and already has its twelve
+runs. Its patch adds a ``saturate`` run to the testbench and makes the
+existing runs expect ``REVISION`` 0x00000101 or 0x00000201. The run presets
+counters near all ones, among them every lane counter, ``DROPS``,
+``SEL_ERRORS`` and ``MERGES``, and drives events past all ones. Over APB
+each preset counter must read 0xFFFFFFFF and still read it later, or its
+exact count where it was preset to carry into bit 31, every other counter
+must read its exact count, and after a core reset each preset counter reads
+0 and counts again. One counter steps to all ones in the middle of the
+four-phase handshake of its own read. ``make saturate-sim`` presets the
+counters by hierarchy on the patched RTL of both revisions (CI), and ``make
+saturate-gates`` loads them through the scan chains of the changed top and
+lane netlists, traced from the netlists, with ``pclk`` stopped over the load
+(``make signoff``). Both fail on release 1.2's RTL and netlists, where the
+counters wrap. Fifteen mutants of the holds and of the revision bit, on
+both revisions' patched trees, must each fail one of these runs (``make
+mutant-tests-saturate``, CI).
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -849,13 +869,14 @@ and tie cells and routing the nets that it touches. The sign-off's
 ``[frozen]`` check with ``base_layers`` against the released layout holds a
 change to that.
 
-The next change
-~~~~~~~~~~~~~~~
+The saturation change
+~~~~~~~~~~~~~~~~~~~~~
 
-The next change makes every status counter saturate at 0xFFFFFFFF instead of
-wrapping: the lane's six counters, ``MERGES`` in the coalesce lane, and
-``DROPS`` and ``SEL_ERRORS`` at the top. The metal field of ``REVISION``
-steps to 0x01 with it.
+Release 1.3 makes every status counter saturate at 0xFFFFFFFF instead of
+wrapping, in the metal layers alone: the lane's six counters, ``MERGES`` in
+the coalesce lane, and ``DROPS`` and ``SEL_ERRORS`` at the top. The metal
+field of ``REVISION`` steps to 0x01 with it, so ``REVISION`` reads 0x00000101
+in base and 0x00000201 in coalesce.
 
 The kit's flops give only QN, so a counter's all-ones state is found on QN,
 where it reads all zeros. For each 32-bit counter:
@@ -912,10 +933,41 @@ the request feeds the buffer.
      - Kept buffer cell
      - OR2, AND2
 
-Timing repair can reshape these nets in the routed layout (in one trial
-layout ``INTERSECTIONS`` took its event through a buffer that also drives a
-scan input), so the next change reads the gate list from the released
-database.
+Timing repair reshapes these nets in the routed layout, so the change reads
+the gate list from the released database. It follows the event from its
+flop through the buffers and inverters that repair put in. A load whose logic
+reaches only the counter moves to the gated event of its sense, a repeater
+that also feeds other ends (often a scan input) is followed to its own loads,
+and a load that reaches both the counter and other registers would stop the
+change. A repeater that feeds only the counter also gives a gate point at its
+output, since gating above it would run the event out to the counter's
+spares and back. Of the points whose new wires stay within reach, the one
+with the least added wire is taken. A point of the active-high sense takes
+an OR2 of not-saturated and an AND2 instead of the NOR2 and the OR2. At the
+top the AND2 is the free one that adds the least wire to the request's path
+into the kept buffer, from the counter's clusters or the grid, and the
+request takes its faster input.
+
+The change as built uses these spares, each from the counter's own two
+clusters unless noted (r21):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Level
+     - Counters and their gates after the NAND4s
+     - Spares reconnected
+   * - Lane, base
+     - ``SEGMENTS`` NOR2, OR2, INV; the other five NOR2, OR2
+     - 73
+   * - Lane, coalesce
+     - ``SEGMENTS`` NOR2, OR2, INV; ``CLASHES`` OR2, AND2; the other five
+       NOR2, OR2
+     - 85
+   * - Top, each revision
+     - ``DROPS`` OR2 and an AND2 of the grid; ``SEL_ERRORS`` OR2, AND2
+     - 24, and the revision's tie-high cell
 
 Spare mix
 ~~~~~~~~~
@@ -1047,7 +1099,7 @@ load read from the routed SPEF.
      - about 10 (16 flop inputs)
      - 131
 
-No spare flop is placed. The next change needs no state, and a flop added
+No spare flop is placed. The saturation change needs no state, and a flop added
 later would have to hang on a leaf net of the built clock tree, whose skew and
 hold padding a metal-only change cannot rebalance. A non-scan flop would also
 sit outside every chain and untested, and a dont_touch flop stops the tree
@@ -1065,27 +1117,70 @@ one. The floorplan's first step makes both cells dont_touch by name, because
 the floorplan otherwise removes the open tie-high cell as dead logic and its
 tie fanout repair gives the bit's load a new tie cell. After global placement
 each pair goes onto free sites of the row nearest its loads, side by side and
-FIRM, so that no later placement step separates them. ``REVISION`` still
-reads 0x00000100 in base and 0x00000200 in coalesce.
+FIRM, so that no later placement step separates them. Release 1.3 moves bit
+0's net to its tie-high cell, which leaves the tie-low cell of that pair
+open, and the other seven pairs stay as placed for later steps.
 
-Stage layout of the next change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The change's stage
+~~~~~~~~~~~~~~~~~~
 
-A metal-only change is a flow variant of its own with its own build folder.
-Its lane stage starts from a copy of the released lane's ``6_final.odb``,
-reconnects spares, routes the touched nets incrementally and writes its own
-final database, GDS and lane views into that folder. Its top stage starts from
-the released top's ``6_final.odb`` and reads those views. The released folders
-are only read, so make never rebuilds the released top or its hand-off on the
-changed lane, and their checksums before and after the change show it. Each
-changed level has its own sign-off configuration whose ``[frozen]`` start is
-the released layout, with ``base_layers``, ``pins`` and ``outline`` kept.
+The change is a flow variant of each revision, ``saturate`` on base and
+``coalesce_saturate`` on coalesce, built in ``build/REVISION`` by ``make
+change-layout REVISION=...``. The release's own flow and scripts are
+unchanged, so make still rebuilds release 1.2's layouts byte for byte, and
+their SHA-256 sums (``releases/1.2.sha256``, DEF and netlist of each level
+and revision, GDS and SPEF left out because they carry the time they were
+written) show it before the change starts. The RTL of the change is a patch
+in ``eco/saturate/`` that make applies to copies of the released trees, and
+its synthesis serves only as the reference of the equivalence checks.
+
+The lane's stage starts from a copy of the released ``6_final.odb``. It reads
+the counters' flops, the events and the spare clusters from the database and
+plans every counter before it connects anything. Each wire of the detect
+tree and each wire beyond it (the event or gate point to the gate, the gate
+to the moved loads, at the top the request to the AND2 and the AND2 to the
+kept buffer) is sized from the database and the start's SPEF, as a spanning
+tree over the pins, and the stage stops if one would take its driver past
+its reach. It then reconnects spares and tie cells only, removes the wires
+of the nets that it touched, routes those nets again, globally and then in
+detail, and fails if any cell was added, removed, resized or moved, fill
+included. It writes the record of its connections (``eco_connections.tsv``),
+the prediction and, after the flow's final report, each new net's routed
+length and slew beside it. The start's placed database and reports are
+copied beside the result, since the change keeps the placement. The lane's
+views come next, one corner a session, and the top's stage starts from the
+released top with those views and the changed lane's GDS. The released
+folders are only read, and their sums before and after each level's stage
+show it.
+
+The sign-off configurations ``sge_lane_saturate``, ``sge_top_saturate``,
+``sge_lane_coalesce_saturate`` and ``sge_top_coalesce_saturate`` include the
+locked limits unchanged. Their ``[frozen]`` start is the 1.2 DEF of the same
+level and revision, with ``base_layers``, ``pins``, ``pin_order`` and
+``outline`` kept.
 
 The spare report (``make spare-report``) lists every spare by cluster, type
 and place, and for each counter group the distances along the new path and
-the spares within reach. It fails when a spare made at placement or a
-revision tie pair is missing from the routed database, or when a group has
-less than twice its change within reach.
+the spares within reach. On a released layout it fails when a spare made at
+placement or a revision tie pair is missing from the routed database, or
+when a group has less than twice its change within reach. On a changed
+layout it reads the change's record. A recorded pin must sit on its
+recorded net, a net that a used spare drives may carry only recorded pins,
+every other spare must still be tied with its output open, and a set bit of
+the metal revision must be on its tie-high cell. Any other connection fails
+the report.
+
+For a next change the report counts what is left against one bar: each
+counter group still finds one more change of this shape (8 NOR4, 2 NAND4 and
+the gates after them) within reach among the unused spares, and each grid
+cluster has one spare of every type within a NOR4's reach. Twice the change
+can no longer hold where a group has used half of what was within reach, so
+the bar is one change, and it is reported rather than enforced, since a next
+change may have another shape. After release 1.3, 3 of 6 counter groups of
+the base lane, 3 of 7 of the coalesce lane and 1 and 0 of 2 at the tops meet
+it. The groups that fall short still hold 4 to 7 NOR4 and a NAND4 in reach
+each, about half a change, and every grid cluster of the lanes meets it
+(r21).
 
 Limits and configuration
 ------------------------
@@ -1222,7 +1317,13 @@ LVS. Our own scripts cover the rest:
        made; each counter's saturation change assigned to spares by place;
        the revision's tie pairs
      - Every wire of the change within its driver's reach, twice the change
-       within reach of each counter and all counters at once
+       within reach of each counter and all counters at once. On a changed
+       layout, exactly the change's recorded connections, and what is left
+       against the bar for a next change (reported)
+   * - Release sums
+     - DEF and netlist of the rebuilt 1.2 layouts against
+       ``releases/1.2.sha256``, before the change starts
+     - Equal
 
 Every landing runs the lock, design and bench checks, the flow through global
 placement with the early sign-off of each level, and the equivalence of that
