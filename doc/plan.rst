@@ -966,7 +966,8 @@ clusters unless noted (r21):
        NOR2, OR2
      - 85
    * - Top, each revision
-     - ``DROPS`` OR2 and an AND2 of the grid; ``SEL_ERRORS`` OR2, AND2
+     - ``DROPS`` OR2 and the AND2 of a ``SEL_ERRORS`` cluster;
+       ``SEL_ERRORS`` OR2 and an AND2 of the grid
      - 24, and the revision's tie-high cell
 
 Spare mix

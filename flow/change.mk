@@ -33,8 +33,8 @@ ifneq ($(filter $(REVISION),$(CHANGE_REVISIONS)),)
 endif
 
 # Own checks that only a changed revision has
-saturate_CHECKS := saturate-gates-base
-coalesce_saturate_CHECKS := saturate-gates-coalesce
+saturate_CHECKS := saturate-gates-base change-paths
+coalesce_saturate_CHECKS := saturate-gates-coalesce change-paths
 REVISION_CHECKS = $($(REVISION)_CHECKS)
 
 # A changed layout keeps its start's cells, so utilization is the start's
@@ -44,4 +44,40 @@ coalesce_saturate_TARGETS_NETLIST := $(BUILD_DIR)/coalesce/sge_lane/results/asap
 ifneq ($(filter $(REVISION),$(CHANGE_REVISIONS)),)
 TARGETS_LANE_NETLIST := $($(REVISION)_TARGETS_NETLIST)
 TARGETS_BASE_LANE_NETLIST := $(if $(filter coalesce_saturate,$(REVISION)),$(BASE_LANE_RESULTS)/1_2_yosys.v)
+endif
+
+# Slack of the change's paths
+# The event's path into each counter before and after the change, and the
+# saturation path after it, at SS for setup and at FF for hold, one corner a
+# session. The start's layouts give the paths before the change.
+PATHS_DIR ?= $(OWN_CHECKS_DIR)/change_paths
+# The final constraints name an SS library for the ports' driving cell, so
+# the FF session reads that library last, after the FF cells have bound.
+paths_liberty = $(subst _SS_,_$(1)_,$(foreach vt,$(VT_FLAVOURS),$(call ss_liberty,$(vt)))) \
+	$(if $(filter FF,$(1)),$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz)
+
+# $(call change_paths,LEVEL,STATE,CORNER,RESULTS,EXTRA_LIBERTY,RECORD)
+change_paths = mkdir -p $(PATHS_DIR) && \
+	PATHS_CORNER=$(3) PATHS_STATE=$(2) PATHS_RECORD=$(6) \
+	PATHS_LAYOUT=$(4)/6_final.odb PATHS_SPEF=$(4)/6_final.spef PATHS_SDC=$(4)/6_final.sdc \
+	PATHS_LIBERTY='$(call paths_liberty,$(3)) $(5)' PATHS_OUTPUT=$(PATHS_DIR)/$(1)_$(2)_$(3).tsv \
+	$(OPENROAD_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/scripts/change_paths.tcl \
+	> $(PATHS_DIR)/$(1)_$(2)_$(3).log 2>&1 || { tail -n 10 $(PATHS_DIR)/$(1)_$(2)_$(3).log; exit 1; }; \
+	tail -n 1 $(PATHS_DIR)/$(1)_$(2)_$(3).log
+
+ifneq ($(filter $(REVISION),$(CHANGE_REVISIONS)),)
+PATHS_START_ROOT := $(if $(filter saturate,$(REVISION)),$(BUILD_DIR),$(BUILD_DIR)/coalesce)
+PATHS_START_LANE := $(PATHS_START_ROOT)/sge_lane/results/asap7/sge_lane/$($(REVISION)_START)
+PATHS_START_TOP := $(PATHS_START_ROOT)/sge_top/results/asap7/sge_top/$($(REVISION)_START)
+PATHS_START_VIEWS := $(PATHS_START_ROOT)/sge_lane/abstract
+
+change-paths:
+	rm -rf $(PATHS_DIR)
+	$(foreach corner,SS FF,\
+	$(call change_paths,lane,before,$(corner),$(PATHS_START_LANE),$(MACRO_LIBERTY),$(LANE_RESULTS)/eco_connections.tsv) && \
+	$(call change_paths,lane,after,$(corner),$(LANE_RESULTS),$(MACRO_LIBERTY),$(LANE_RESULTS)/eco_connections.tsv) && \
+	$(call change_paths,top,before,$(corner),$(PATHS_START_TOP),$(PATHS_START_VIEWS)/sge_lane_$(corner).lib,$(TOP_RESULTS)/eco_connections.tsv) && \
+	$(call change_paths,top,after,$(corner),$(TOP_RESULTS),$(LANE_VIEWS)/sge_lane_$(corner).lib,$(TOP_RESULTS)/eco_connections.tsv) && ) true
+
+.PHONY: change-paths
 endif
