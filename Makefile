@@ -42,7 +42,7 @@ help:
 	@echo "make bumps        regenerate the top's supply feed points"
 	@echo "make release-1.0-floorplans  release 1.0's floorplans from its commit, for the frozen checks"
 	@echo "make release-sums-check RELEASE=1.2  the layouts in build/ against a release's committed sums (release-sums writes them)"
-	@echo "make -j4 signoff  1.2's layouts, the change, the sign-off command and the own checks at all four revisions, hand-off"
+	@echo "make -j2 signoff  1.2's layouts, the change, the sign-off command and the own checks at all four revisions, hand-off"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and constraints for chip integration"
 	@echo "make ci           what CI runs"
 
@@ -118,8 +118,10 @@ readme-picture: runs/img/sge_lane_place.png runs/img/sge_top_place.png runs/img/
 # them. Each of the four revisions is then signed off on its own, the lane and
 # then the top (which needs the lane's run), followed by the project's own
 # checks, and at the end the hand-off of every revision is written. Any failure
-# stops the target with its reason. The revisions' sign-offs run side by side
-# under make -j4, each into its own log in build/.
+# stops the target with its reason. Under make -j2 two revisions' sign-offs
+# run side by side, each into its own log in build/, the changed ones first.
+# One sign-off already keeps every core busy, and four at once starved the RTL
+# check's reading of the design past its time-out.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
 SIGNOFF_FLAGS ?=
 
@@ -149,7 +151,7 @@ signoff-layouts: tools-present
 		$(MAKE) --no-print-directory change-layout REVISION=$$revision || exit 1; \
 	done
 
-REVISION_SIGNOFFS := $(addprefix signoff-revision-,$(RELEASE_REVISIONS) $(CHANGE_REVISIONS))
+REVISION_SIGNOFFS := $(addprefix signoff-revision-,$(CHANGE_REVISIONS) $(RELEASE_REVISIONS))
 
 $(REVISION_SIGNOFFS): signoff-revision-%: | signoff-layouts
 	$(MAKE) --no-print-directory signoff-revision REVISION=$* > $(BUILD_DIR)/signoff-revision-$*.log 2>&1 \
