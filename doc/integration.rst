@@ -94,7 +94,7 @@ Each revision is handed off as a set of its own, with the folders ``top``
 and ``lane`` and a ``MANIFEST`` of SHA-256 checksums. Release 1.3's sets are
 ``build/handoff/saturate`` (base) and ``build/handoff/coalesce_saturate``
 (coalesce), and release 1.2's stay beside them in ``build/handoff/base`` and
-``build/handoff/coalesce``. ``make -j4 signoff`` writes all four, and ``make
+``build/handoff/coalesce``. ``make -j2 signoff`` writes all four, and ``make
 handoff REVISIONS="saturate coalesce_saturate"`` writes release 1.3's alone.
 Every set is taken from layouts with the same folders, so the sets hold the
 same files.
