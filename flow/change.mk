@@ -33,8 +33,8 @@ ifneq ($(filter $(REVISION),$(CHANGE_REVISIONS)),)
 endif
 
 # Own checks that only a changed revision has
-saturate_CHECKS := saturate-gates-base change-paths
-coalesce_saturate_CHECKS := saturate-gates-coalesce change-paths
+saturate_CHECKS := saturate-gates-base change-paths spare-report-faults
+coalesce_saturate_CHECKS := saturate-gates-coalesce change-paths spare-report-faults
 REVISION_CHECKS = $($(REVISION)_CHECKS)
 
 # A changed layout keeps its start's cells, so utilization is the start's
