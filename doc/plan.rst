@@ -1346,8 +1346,12 @@ check including the spare report and wrote the hand-off of both revisions,
 and ``signoff run --release`` passed at all four (r19). A first run one
 commit earlier had stopped at the base top on the slew limit, which the top's
 repairs now meet with 20% in hand. The metal-only trial on the released lane
-passed every check that a metal-only change needs (r20). The figures below
-are the sign-off's, in ps:
+passed every check that a metal-only change needs (r20). Release 1.3's
+change was built on release 1.2's layouts rebuilt from a fresh clone, equal
+to their committed sums, and its four changed levels were signed off with
+their own checks in that clone (r21). The single complete run that signs off
+all eight levels and releases 1.3 is still to be made. The figures below are
+release 1.2's, from the sign-off, in ps:
 
 .. list-table::
    :header-rows: 1
