@@ -54,5 +54,5 @@ r21    lane    sign-off pass  +48.1      0          +7.6      n/a      0        
 r21    top     sign-off pass  +19.5      0          +10.0     n/a      0         41,791 5,661.3    ``e4e4335``, 1.3 change
 r21    lane    sign-off fail  +23.9      0          +9.7      n/a      0         38,589 5,581.3    ``e4e4335``, coalesce, OOM
 r21    lane    sign-off pass  +23.9      0          +9.7      n/a      0         38,589 5,581.3    ``e4e4335``, coalesce, again
-TOPCSAT
+r21    top     sign-off pass  +22.3      0          +6.8      n/a      0         44,182 5,840.4    ``e4e4335``, coalesce, again
 ====== ======= ============== ========== ========== ========= ======== ========= ====== ========== ========================

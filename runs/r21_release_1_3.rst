@@ -125,7 +125,7 @@ Level                                   Setup SS         Hold FF          Power 
 Lane, base: SIGNOFF PASS, 29 passed     +47.2 / +48.1    +8.3 / +7.6      35.90 / 35.91    0.46%
 Top, base: SIGNOFF PASS, 30 passed      +19.5 / +19.5    +10.0 / +10.0    231.96 / 231.97  1.70%
 Lane, coalesce: SIGNOFF PASS, 29 passed +23.9 / +23.9    +9.7 / +9.7      36.03 / 36.03    0.71%
-Top, coalesce                           TOPC
+Top, coalesce: SIGNOFF PASS, 30 passed  +44.9 / +22.3    +6.8 / +6.8      230.6 / 230.63   1.71%
 ======================================= ================ ================ ================ ===========
 
 DRC found no violation at any level that finished. The frozen checks passed
@@ -146,7 +146,16 @@ netlists (``BENCH PASS``, counters loaded through the chains), the change's
 path slack and the targets (10 of 10, lane utilization 51.0%, SLVT 5.5% and
 10.6%, IR sum 2.16%).
 
-COALESCEOWN
+The coalesce revision's own checks, run again in the clone after the
+out-of-memory stop, all passed: four-state reset, scan shift, flat timing at
+SS and FF, the floorplan checker, the spare report on both levels, the
+saturation simulation on the changed netlists (``BENCH PASS``) and the
+targets (9 of 9). The coalesce top's setup at SS fell from +44.9 to +22.3 ps,
+on the ``SEL_ERRORS`` request path through its new AND2.
+
+The hand-off of the base revision's change was written in the clone with
+``make handoff REVISIONS=saturate`` (passed). The coalesce revision's hand-off
+was not written in this session.
 
 Spares left
 -----------
