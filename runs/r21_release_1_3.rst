@@ -55,7 +55,7 @@ Level               Spares     Nets touched Nets rerouted  Route time  Cells kep
 Lane, base          73         292          300            1.9 s       76,616
 Top, base           24 + tie   98           98             3.0 s       154,582
 Lane, coalesce      85         339          342            2.0 s       79,042
-Top, coalesce       24 + tie   98           TOP_C_NETS     4.2 s       157,216
+Top, coalesce       24 + tie   98           108            4.2 s       157,216
 =================== ========== ============ ============== =========== ===========
 
 Route times vary by a second between runs, and the layouts do not: the
@@ -169,8 +169,8 @@ both levels of both revisions::
 
     spare-report-faults: lane_unrecorded fails with 'spare_segments_a_AND2x2_0/'
     spare-report-faults: top_unrecorded fails with 'spare_drops_a_NOR2x2_0/'
- Against the plan's
-bar of one more change of the same shape per counter group:
+
+Against the plan's bar of one more change of the same shape per counter group:
 
 =================== ============ ============= =========================
 Level               Spares used  Groups at bar Grid clusters at bar
