@@ -553,8 +553,8 @@ as in the plan's section Verification.
        folder and lane views, which its top reads (plan, section Spare cells
        and metal-only changes). The trial writes only into its own folder
        and sums the released lane's outputs and views before and after.
-     - r20 for the lane (13 files unchanged), and r21 for both levels of
-       both revisions (19 released files each unchanged)
+     - r20 for the lane (13 files unchanged), and r21 and r22 for both
+       levels of both revisions (19 released files each unchanged)
    * - D1
      - High
      - The saturation tests were planned through the sign-off's bench, which
@@ -567,9 +567,9 @@ as in the plan's section Verification.
        the changed netlists the counter flops are loaded through the scan
        chains. ``REVISION`` is checked in the existing bench runs of the
        patch, and own mutant runs answer the new logic's mutants.
-     - ``make saturate-sim`` (CI) and ``make saturate-gates`` (r21), each
-       failing on release 1.2's RTL and netlists; own mutant runs, 30 of 30
-       killed
+     - ``make saturate-sim`` (CI) and ``make saturate-gates`` (r21, r22),
+       each failing on release 1.2's RTL and netlists; own mutant runs, 30
+       of 30 killed
    * - D2
      - High
      - The rebuilt 1.2 starts were to be proved equal to the release by
@@ -582,7 +582,7 @@ as in the plan's section Verification.
        in ``releases/1.2.sha256`` (``make release-sums``), and the release
        run checks its rebuilt starts against them. GDS and SPEF are left out.
        Release 1.3 writes the same sums for its own layouts.
-     - r21: the eight rebuilt files match before the change
+     - r21 and r22: the eight rebuilt files match before the change
    * - D3
      - Medium
      - The spare report fails on a correct change, because a used spare is
@@ -594,8 +594,9 @@ as in the plan's section Verification.
        connections, accepts exactly those, fails on any other, checks the
        unused spares as before and reports what is left against the plan's
        bar for a next change.
-     - Spare report on the four changed layouts in r21; its fault run with
-       one unrecorded connection fails at both levels of both revisions
+     - Spare report on the four changed layouts in r21 and r22; its fault
+       run with one unrecorded connection fails at both levels of both
+       revisions
    * - D4
      - Medium
      - The reach rows cover only the detect tree, so the wires that the
@@ -608,7 +609,7 @@ as in the plan's section Verification.
        start's SPEF before routing and stops on one beyond its driver's
        reach. After routing it writes each new net's routed length and slew
        beside the prediction.
-     - The stage's prediction and routed records in r21
+     - The stage's prediction and routed records in r21, equal in r22
    * - D5
      - Low
      - The plan's table of reconnected cells gave 75 and 88, where five

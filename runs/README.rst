@@ -55,4 +55,12 @@ r21    top     sign-off pass  +19.5      0          +10.0     n/a      0        
 r21    lane    sign-off fail  +23.9      0          +9.7      n/a      0         38,589 5,581.3    ``e4e4335``, coalesce, OOM
 r21    lane    sign-off pass  +23.9      0          +9.7      n/a      0         38,589 5,581.3    ``e4e4335``, coalesce, again
 r21    top     sign-off pass  +22.3      0          +6.8      n/a      0         44,182 5,840.4    ``e4e4335``, coalesce, again
+r22    lane    sign-off pass  +48.1      0          +7.6      n/a      0         37,512 5,489.6    ``f47c2ab``, release 1.3
+r22    top     sign-off pass  +19.5      0          +10.0     n/a      0         41,791 5,661.3    ``f47c2ab``, release 1.3
+r22    lane    sign-off pass  +23.9      0          +9.7      n/a      0         38,589 5,581.3    ``f47c2ab``, 1.3 coalesce
+r22    top     sign-off pass  +22.3      0          +6.8      n/a      0         44,182 5,840.4    ``f47c2ab``, 1.3 coalesce
+r22    lane    sign-off pass  +47.2      0          +8.3      n/a      0         37,512 5,489.6    ``f47c2ab``, 1.2 again
+r22    top     sign-off pass  +19.5      0          +10.0     n/a      0         41,791 5,661.3    ``f47c2ab``, 1.2 again
+r22    lane    sign-off pass  +23.9      0          +9.7      n/a      0         38,589 5,581.3    ``f47c2ab``, 1.2 coalesce
+r22    top     sign-off pass  +44.9      0          +6.8      n/a      0         44,182 5,840.4    ``f47c2ab``, 1.2 coalesce
 ====== ======= ============== ========== ========== ========= ======== ========= ====== ========== ========================
