@@ -1352,8 +1352,7 @@ to their committed sums, and its four changed levels were signed off with
 their own checks in that clone (r21). Release 1.3 comes from a fresh clone
 of its commit, in which all eight levels passed the sign-off, every own
 check passed at all four revisions, the hand-off of all four was written
-and ``signoff run --release`` passed at three of the four changed levels,
-the coalesce top's not having ended (r22).
+and ``signoff run --release`` passed at the four changed levels (r22).
 The make was ended once by a restart of the shell that held it, with no
 check failed, and its remaining part was finished in the same clone with
 nothing changed. The figures below are release 1.3's, from the sign-off, in ps:

@@ -47,7 +47,7 @@ kernel at 18:29 as memory ran out beside release 1.2's two tops
 (``Out of memory: Killed process ... (python3) ... oom_score_adj:1000``);
 the make's runs were not touched. The coalesce lane's ran again from 18:23
 to 19:17, the base top's from 19:17 to 21:20 and the coalesce top's from
-19:51, and had not ended when this record was written.
+19:51 to 22:00.
 
 Verdicts
 --------
@@ -71,7 +71,7 @@ The release runs of the changed levels::
     SIGNOFF PASS sge_lane_saturate: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS sge_top_saturate: 31 passed; not applicable: antenna, rebuilt, faults
     SIGNOFF PASS sge_lane_coalesce_saturate: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    (sge_top_coalesce_saturate: not ended when this record was written)
+    SIGNOFF PASS sge_top_coalesce_saturate: 31 passed; not applicable: antenna, rebuilt, faults
 
 Layouts
 -------
@@ -85,7 +85,9 @@ and which is still in the final DEF and netlist. The changed layouts
 matched ``releases/1.3.sha256``, committed from r21 (8 of 8 OK), so they are
 the same files as in r21, and r21's tables of spares, wires, slews and path
 slack per counter hold for them. The stage's records and ``make
-change-paths`` gave the same figures in this clone.
+change-paths`` gave the same figures in this clone, except route time at
+eight threads, which was 1.4 and 4.2 s at the base lane and top and 2.8 and
+2.4 s at the coalesce lane and top.
 
 =================== ========== ============ ============== =============
 Level               Spares     Nets touched Nets rerouted  Cells placed
