@@ -117,7 +117,8 @@ segment that has any of these faults, and goes on with the next segment:
   runs are empty, and an unpaired value beat of a RUN segment gives no run,
 - extra beats (payload beats beyond those the run count needs): they are
   dropped,
-- rows at or beyond 2^32 - 1.
+- rows at or beyond 2^32 - 1,
+- a header beat with ``seg_tlast`` (no payload): every run is missing.
 
 A segment in error still ends on its ``seg_tlast``, and its last flag still
 closes the column's batch.
@@ -181,7 +182,8 @@ Port                 Direction Description
 ``out_tdata[511:0]`` out       16 dense values or 8 run records
 ``out_tkeep[63:0]``  out       Byte enables, contiguous from byte 0
 ``out_tdest[2:0]``   out       Column (lane) of the beat
-``out_tuser``        out       1 for run records, 0 for dense values
+``out_tuser``        out       1 for run records, 0 for dense values; an empty
+                               ``out_tlast`` beat carries its segment's value
 ``out_tlast``        out       Last beat of a segment's output
 ==================== ========= =========================================================
 
@@ -208,7 +210,8 @@ segment with no surviving row sends nothing.
 Within one column, beats leave in segment order and entries in row order.
 Between columns the order is free. When several lanes have output, they
 share the port round-robin: a lane that is always ready to send receives
-1/k of the beats while k lanes are, within 5% over any 1,000 cycles.
+1/k of the beats while k lanes are, within 5% of that share over any 1,000
+cycles.
 
 ``out_tvalid`` stays high until the beat is taken, with its data unchanged,
 as AXI4-Stream requires.
@@ -254,6 +257,8 @@ Offset                    Name       Type Reset        Fields
 ``0x100 + 0x20 L + 4 k``  lane L k   RO   0 (core)     Counter k of lane L, table below
 ========================= ========== ==== ============ ======================================
 
+Bits that a register does not list read as 0 and ignore writes.
+
 ``REVISION[31:8]`` is the RTL revision, 0x000001 in base and 0x000002 in
 coalesce. ``REVISION[7:0]`` is the metal revision, which a change in the metal
 layers alone can step. It is 0 in releases 1.2 and earlier and 1 from release
@@ -276,8 +281,9 @@ Bit   Name       Meaning
 1     RUNFORM    RUNFORM as the core applies it
 2     PENDING    A control change waits for a batch boundary
 3     BUSY       Some lane or queue holds work
-4     STALL      Ranges wait on a full lane that holds no segment (the
-                 stripe rule is broken); cleared by a core reset
+4     STALL      Set after 64 cycles in which ranges wait on a full lane
+                 that holds no segment and no beat moves; cleared when a
+                 beat moves or by a core reset
 15:8  MASK       LANE_MASK as the core applies it
 ===== ========== ==========================================================
 
@@ -346,10 +352,16 @@ Stripe rule
 
 Within a batch every stripe covers one row span, the segments of every
 enabled column cover that whole span in at most 64 payload beats, and all of
-stripe ``s`` is sent before any beat of stripe ``s + 1``. Under this rule the
-engine cannot deadlock. When it is broken, the engine may stall: ranges wait
-for a lane whose range queue is full while that lane holds no segment, and
-``STATUS.STALL`` is set. No data is lost, and a core reset clears the stall.
+stripe ``s`` is sent before any beat of stripe ``s + 1``. Stripes are
+numbered through the stream, so all of a batch is sent before any beat of
+the next batch. Under this rule the engine cannot deadlock. When it is
+broken, the engine may stall: ranges wait for a lane whose range queue is
+full while that lane holds no segment. No data is lost, and a core reset
+clears the stall.
+
+``STATUS.STALL`` is also set while segments lag the selection, and clears by
+itself once they arrive. It shows a broken stripe rule only when it stays
+set after every segment of the stripe has been sent.
 
 Throughput
 ----------
@@ -363,6 +375,26 @@ cycles, which is the rate at which such segments arrive (a header beat and a
 payload beat each). A backlog of one-beat segments therefore drains at no
 less than 450 segments per 1,000 cycles, and never falls behind their
 arrival.
+
+A lane takes one step of the merge rule a cycle and sends up to eight dense
+values of the intersection in hand a cycle. An intersection of n rows
+therefore takes ceil(n/8) cycles, and a step that only passes a run or a
+range over takes one cycle. A segment's first output beat holds the values
+of its first two cycles, and every later beat is filled to 16 values. When
+the values of a segment's last cycle are split between two beats, the
+segment takes one cycle more, and no other beat boundary costs a cycle. With
+T the segment's dense values, F those of its first two cycles and c those of
+its last cycle, the extra cycle comes exactly when the segment takes three
+or more cycles and 0 < (T - F) mod 16 < c. For example, a segment of 16
+runs of 7 rows takes 17 cycles, and one of 16 runs of 8 rows takes 16.
+
+These counts hold while the output is taken and the payload keeps up. The
+payload falls behind when a RUN segment gives less than two cycles of output
+for each group of eight runs, when segments come faster than one every two
+cycles, and by at most one cycle when a RUN segment follows three or more
+DELTA beats. A streamed segment is also held to the port's one beat a cycle,
+its header included. The requirements' rates of one intersection and eight
+dense values a cycle are these peaks.
 
 Contention
 ----------

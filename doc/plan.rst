@@ -18,8 +18,10 @@ specification, and is not repeated here.
 Function
 --------
 
-Each lane retires one run-range intersection and rebuilds eight values per
-cycle. The engine takes one 256-bit beat and emits one 512-bit beat per cycle.
+Each lane retires up to one run-range intersection and rebuilds up to eight
+of its values per cycle. These are peak rates, and the Interface
+specification's section Throughput gives the cycles that a segment takes. The
+engine takes one 256-bit beat and emits one 512-bit beat per cycle.
 
 The formats are given in the Interface specification:
 
@@ -216,9 +218,12 @@ A counter read reaches the lanes' counters through a register at each lane
 column, which picks its north or south lane, and a select at the centre.
 
 Under the stripe rule the engine cannot deadlock, because an enabled lane
-whose range queue is full always holds the data that it needs to drain it,
-and a disabled lane takes no ranges. When the rule is broken the engine may
-stall without losing data, ``STATUS.STALL`` is set, and a core reset clears it.
+whose range queue is full holds the data that it needs to drain it, or will
+receive it, and a disabled lane takes no ranges. When the rule is broken the
+engine may stall without losing data. ``STATUS.STALL`` is set after 64
+cycles in which ranges wait on a full lane that holds no segment and no beat
+moves, and clears when a beat moves or by a core reset, so it is also set
+while segments lag the selection.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
