@@ -1,19 +1,18 @@
 # Checks that stop the flow
 
-# Re-read the constraints as written, with every query counted, so that a name
-# matching nothing fails here instead of leaving a warning in a log. The flow's
-# own SDC files hold only what the queries found, so they can't show a miss.
-# Reading the constraints twice is harmless, since each command sets the same value.
+# Re-read the constraints as written, with every pattern counted, so that a
+# name matching nothing fails here instead of leaving a warning in a log. The
+# flow's own SDC files hold only what the queries found, so they can't show a
+# miss. Reading the constraints twice is harmless, since each command sets the
+# same value.
 proc check_constraints {sdc report} {
-  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_libs get_lib_cells get_lib_pins}
   set ::constraint_misses {}
   foreach query $queries {
     rename ::$query ::counted_$query
     proc ::$query args [string map [list QUERY $query] {
       set found [::counted_QUERY {*}$args]
-      if {![llength $found] && "-quiet" ni $args} {
-        lappend ::constraint_misses "QUERY $args"
-      }
+      count_constraint_misses QUERY $args $found
       return $found
     }]
   }
@@ -33,16 +32,67 @@ proc check_constraints {sdc report} {
   close $channel
 
   foreach miss $::constraint_misses {
-    puts "constraints: nothing matches $miss"
+    puts "constraints: $miss"
   }
   if {$gaps ne ""} {
     puts $gaps
   }
   if {[llength $::constraint_misses]} {
-    error "constraints: [llength $::constraint_misses] queries match nothing"
+    error "constraints: $sdc has patterns that match nothing ([llength $::constraint_misses])"
   }
   if {$gaps ne ""} {
     error "constraints: untimed ends, see $report"
+  }
+}
+
+# A query that finds something can still hold a pattern that matches nothing,
+# so a list of patterns is searched again one pattern at a time. With
+# -of_objects the objects stand in for patterns. An empty list of them was
+# counted by the query that made it, and the timer ignores patterns beside them.
+proc count_constraint_misses {query words found} {
+  set options {}
+  set patterns {}
+  for {set i 0} {$i < [llength $words]} {incr i} {
+    set word [lindex $words $i]
+    if {$word eq "-quiet"} {
+      return
+    } elseif {$word eq "-of_objects"} {
+      set objects [lindex $words [incr i]]
+    } elseif {$word in {-hsc -filter}} {
+      lappend options $word [lindex $words [incr i]]
+    } elseif {[string match -* $word]} {
+      lappend options $word
+    } else {
+      # Backslashes stay in each pattern, as the timer keeps them for escaped names.
+      set patterns [string map {\\ \\\\} $word]
+    }
+  }
+  set command [string trim "$query $words"]
+
+  if {[info exists objects]} {
+    if {[llength $patterns]} {
+      lappend ::constraint_misses "patterns beside -of_objects are ignored in $command"
+    } elseif {[llength $objects] && ![llength $found]} {
+      lappend ::constraint_misses "nothing matches $command"
+    }
+    return
+  }
+
+  if {[llength $patterns] < 2} {
+    if {![llength $found]} {
+      lappend ::constraint_misses "nothing matches $command"
+    }
+    return
+  }
+
+  foreach pattern $patterns {
+    set alone [string map {\\ \\\\} $pattern]
+    if {[llength $alone] != 1 || [lindex $alone 0] ne $pattern} {
+      error "$command: pattern '$pattern' can't be searched alone"
+    }
+    if {![llength [::counted_$query -quiet {*}$options $pattern]]} {
+      lappend ::constraint_misses "nothing matches $pattern in $command"
+    }
   }
 }
 
