@@ -65,7 +65,7 @@
       "+test=workload",
       "+test=intake",
       "+test=latency",
-      "+test=batches,mask",
+      "+test=batches,mask,change_hold,change_late,change_example",
       "+test=errors",
       "+test=bank",
       "+test=share",

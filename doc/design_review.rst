@@ -164,8 +164,11 @@ as in the plan's section Verification.
        to lane 0 alone. Applied at once, lane 1 takes batch-1 segments with
        no batch-1 ranges and pairs its data with batch 2's ranges.
      - Control changes apply only at a batch boundary common to both
-       streams (Interface specification, section Control changes).
-     - Bench run mask
+       streams. Every column counts its own batches by its last flags,
+       dropped segments included, and a column that has sent nothing while
+       disabled joins at a batch that the Interface specification's section
+       Control changes names.
+     - Bench runs mask, change_hold, change_late and change_example
    * - S3
      - High
      - An APB reset in mid-stripe. The segment port closes, the lanes without

@@ -104,7 +104,9 @@ only with the ranges still queued (see `Merge rule`_).
 
 Steering and drops. A segment for a disabled lane, or with a ``seg_tdest``
 of ``N_LANES`` or more, is accepted and dropped through its ``seg_tlast``,
-and counts once in ``DROPS``. Beats are accepted in order at up to one a
+and counts once in ``DROPS``. A disabled column's segment is dropped only
+once the selection has opened or closed its batch, and waits before that
+(see `Control changes`_). Beats are accepted in order at up to one a
 cycle while the lane that the current segment names has room, so a full lane
 holds ``seg_tready`` low for every column.
 
@@ -336,16 +338,39 @@ old values stay in use until then. While a change is pending:
   set again, and ``STATUS.BUSY`` stays set meanwhile.
 
 The boundary is reached when no batch is open on the selection side, every
-enabled lane has received the last segment of every batch the selection has
-closed, and every lane has drained. Then the new values apply at once and
-the ports reopen under them. A change that would apply the values already in
-use clears without effect.
+lane that is enabled before or after the change has received the last
+segment of every batch the selection has closed, and every lane has drained.
+Then the new values apply at once and the ports reopen under them. A change
+that leaves the engine disabled waits only for the lanes enabled before it.
+A change that would apply the values already in use clears without effect.
 
-For example, with ``LANE_MASK`` = 0x01 the predicate engine may already have
-sent batch 1's ranges to lane 0 when software writes 0x03. The mask stays
-0x01 until lane 0 has finished batch 1. A batch-1 segment for column 1 that
-arrives meanwhile is dropped and counted in ``DROPS``, and batch 2 begins on
-both lanes.
+Every column counts its own batches, enabled or not. A segment with the
+last flag moves its column to the next batch, whether the segment goes to
+its lane or is dropped, and the column's next segment belongs to that batch.
+A segment of a disabled column waits in the input buffer, with
+``seg_tready`` low, until the selection has opened or closed its batch, and
+is then dropped, unless a change that enables the column applies first.
+
+A column that has sent no segment since it was disabled is placed by the
+engine. Whenever the engine is idle at a boundary, such a column stands at
+the next batch that the selection will open. When a change that enables it
+reaches the core (``STATUS.PENDING`` is set), it joins at the oldest batch
+that the selection has not closed, or that some enabled column has not yet
+sent its last segment of. Its sender must send that batch and every later
+one. The segments of batches that began before the change applies are
+dropped, and the change applies only after the column has sent them. A
+column that has sent a segment while disabled keeps its own count, and its
+sender must send every later batch.
+
+For example, with ``LANE_MASK`` = 0x01 and column 1 silent, the predicate
+engine may already have sent batch 1's ranges to lane 0, with column 0's
+batch-1 segment still to come, when software writes 0x03. Column 1 joins at
+batch 1. The mask stays 0x01 until lane 0 has finished batch 1 and column 1
+has sent its batch-1 segment, which is dropped and counted in ``DROPS``.
+Batch 2 then begins on both lanes. Had column 1 sent its batch-0 and
+batch-1 segments while disabled, they would have been dropped in the same
+way, and a batch-2 segment sent before the change applies would wait for
+it.
 
 Stripe rule
 -----------

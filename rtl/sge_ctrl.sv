@@ -1,7 +1,7 @@
 // Control changes and status in the clk domain.
 // The values requested through the registers are applied only at a batch boundary common to
-// both input streams: no batch open on the selection side, every enabled lane level with the
-// selection's closed batches, every queue and lane empty. Until then the change is pending and
+// both input streams: no batch open on the selection side, every lane enabled before or after
+// the change level with the selection's closed batches, every queue and lane empty. Until then the change is pending and
 // the input ports are gated so that every batch begun on either side completes.
 module sge_ctrl
   import sge_pkg::*;
@@ -21,6 +21,7 @@ module sge_ctrl
   output logic                              enable_next,
   output logic                              pending,
   output logic                              realign,
+  output logic                              boundary,
   output logic                              lane_ahead,
 
   input  logic [N_LANES-1:0][BATCH_BITS-1:0] lane_batches,
@@ -69,18 +70,22 @@ module sge_ctrl
 
   // Boundary
   // A lane that has taken a segment of a batch the selection has not closed is not at the
-  // boundary, even when its own queues look empty. Idle flags, credits and batch counts reach this point through registers of different
-  // depths, so the boundary must hold for SETTLE_CYCLES in a row before the change applies.
+  // boundary, even when its own queues look empty. A column that the change enables must be
+  // level too, unless the change leaves the engine disabled, when the columns of the new mask
+  // are set level as it applies. Idle flags, credits and batch counts reach this point through
+  // registers of different depths, so the boundary must hold for SETTLE_CYCLES in a row before
+  // the change applies.
   localparam int SETTLE_CYCLES = 4;
 
-  logic                             boundary;
+  logic [N_LANES-1:0]               level_lanes;
   logic [$clog2(SETTLE_CYCLES)-1:0] settle;
   logic                             apply;
 
+  assign level_lanes = lane_mask | (requested_enable ? requested_mask : '0);
   assign pending = enable != requested_enable || runform != requested_runform || lane_mask != requested_mask;
   assign boundary = !selection_open && selection_idle && segment_boundary
                     && (&lanes_idle) && (&segment_credits_home) && (&range_credits_home)
-                    && ((lane_behind | lane_beyond) & lane_mask) == '0;
+                    && ((lane_behind | lane_beyond) & level_lanes) == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

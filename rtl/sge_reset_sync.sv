@@ -90,9 +90,10 @@ module sge_reset_sync
     .rst_n      (apb_rst_in_clk_n)
   );
 
-  // The top's own logic takes a pipeline as deep as each lane's, so that both leave reset
-  // in the same cycle and no beat or range is sent to a lane that is still in reset. The
-  // pipelines are bypassed in test mode as the synchronizers are.
+  // The top's own logic takes a pipeline as deep as each lane's. The lane's port flop and its
+  // copies add two more cycles, so the lanes leave reset two cycles after the top's logic, and
+  // the top opens its ports only once every lane reports idle. The pipelines are bypassed in
+  // test mode as the synchronizers are.
   logic [PIPELINE_STAGES-1:0] core_pipeline;
   logic [PIPELINE_STAGES-1:0] lane_pipeline [N_LANES];
 

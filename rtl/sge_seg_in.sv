@@ -2,8 +2,9 @@
 // Beats enter a two-entry skid buffer behind a registered seg_tready, and the head beat is
 // steered into the spine registers once its lane has a header or payload credit. A segment for
 // a disabled lane or an unknown column is read through its seg_tlast and counted as a drop.
-// While a control change is pending, a header waits unless the selection stream has already
-// opened or closed its lane's batch.
+// Every column keeps its place in the batches by its own last flags, dropped segments included.
+// A header of a disabled column, and while a control change is pending any header, waits until
+// the selection stream has opened or closed its column's batch.
 module sge_seg_in
   import sge_pkg::*;
 #(
@@ -29,8 +30,10 @@ module sge_seg_in
   input  logic                               enable,
   input  logic                               enable_next,
   input  logic [N_LANES-1:0]                 lane_mask,
+  input  logic [N_LANES-1:0]                 requested_mask,
   input  logic                               pending,
   input  logic                               realign,
+  input  logic                               boundary,
   input  logic [BATCH_BITS-1:0]              selection_batches,
   input  logic                               selection_open,
 
@@ -164,7 +167,7 @@ module sge_seg_in
     mask_by_dest = '0;
     header_credit_by_dest = '0;
     payload_credit_by_dest = '0;
-    batch_open_by_dest = '0;
+    batch_open_by_dest = '1;
     for (int lane = 0; lane < N_LANES; lane++) begin
       difference = lane_batches[lane] - selection_batches_seen;
       mask_by_dest[lane] = lane_mask[lane];
@@ -186,9 +189,12 @@ module sge_seg_in
 
   assign header_drop = !mask_by_dest[head_dest];
   // A header beat with seg_tlast ends its segment in the lane through a payload marker, so it
-  // needs a payload credit as well.
-  assign header_go = header_drop || (header_credit_by_dest[head_dest] && (!head_last || payload_credit_by_dest[head_dest])
-                                     && (!pending || batch_open_by_dest[head_dest]));
+  // needs a payload credit as well. A disabled column's header is dropped only once the
+  // selection has opened or closed its batch, so that a change that enables the column can
+  // still take it; an unknown column's header reads as open.
+  assign header_go = header_drop ? batch_open_by_dest[head_dest]
+                                 : (header_credit_by_dest[head_dest] && (!head_last || payload_credit_by_dest[head_dest])
+                                    && (!pending || batch_open_by_dest[head_dest]));
   assign payload_go = segment_drop || payload_credit_by_dest[segment_lane];
   assign steer = enable && head_valid && (in_segment ? payload_go : header_go);
   assign steer_drop = in_segment ? segment_drop : header_drop;
@@ -243,11 +249,13 @@ module sge_seg_in
   logic [N_LANES-1:0] header_credit_returned;
   logic [N_LANES-1:0] payload_credit_returned;
   logic [N_LANES-1:0] header_taken;
+  logic [N_LANES-1:0] header_counted;
   logic [N_LANES-1:0] payload_taken;
 
   always_comb begin
     for (int lane = 0; lane < N_LANES; lane++) begin
-      header_taken[lane] = steer && !in_segment && !header_drop && head_dest == LANE_BITS'(lane);
+      header_counted[lane] = steer && !in_segment && head_dest == LANE_BITS'(lane);
+      header_taken[lane] = header_counted[lane] && !header_drop;
       payload_taken[lane] = steer && !steer_drop && steer_lane == LANE_BITS'(lane) && (in_segment || head_last);
     end
   end
@@ -302,26 +310,106 @@ module sge_seg_in
   end
 
   // Batch counters
-  // A lane's count is the number of batches whose last segment has been steered to it. The
-  // counts are compared with the selection's modulo their width, which the queue depths keep
-  // far from wrapping. A control change realigns every count, because a lane that was
-  // disabled has missed batches.
+  // A column's count is the number of batches whose last segment it has sent, to its lane or
+  // dropped. The counts are compared with the selection's modulo their width, which the queue
+  // depths keep far from wrapping.
+  //
+  // A disabled column that has sent nothing since it was disabled (neither placed nor joined)
+  // stands at the selection's next batch whenever the engine is idle at a boundary. When a
+  // change that enables such a column reaches the core, the column joins at the oldest batch
+  // that the selection has not closed or that an enabled column has not sent in full, and its
+  // own last flags count from there. A change applies only once every column enabled before
+  // or after it is level with the selection, so the counts of the columns that it enables are
+  // already the selection's, and are set to it once more for safety.
+  logic [N_LANES-1:0]    placed;
+  logic [N_LANES-1:0]    joined;
+  logic [N_LANES-1:0]    join_now;
+  logic [N_LANES-1:0]    relevel;
+  logic [BATCH_BITS-1:0] join_batch;
+  logic [BATCH_BITS-1:0] join_batch_next;
+
+  // The oldest batch not yet in full, as an offset from the selection's count: the least of
+  // the enabled columns' offsets that are negative, taken in a tree of pairs.
+  localparam int TREE_WIDTH = 8;
+
+  logic [BATCH_BITS-1:0] offset_leaf [TREE_WIDTH];
+  logic [BATCH_BITS-1:0] offset_pair [TREE_WIDTH / 2];
+  logic [BATCH_BITS-1:0] offset_quad [TREE_WIDTH / 4];
+  logic [BATCH_BITS-1:0] offset_least;
+
+  always_comb begin
+    logic [BATCH_BITS-1:0] offset;
+    for (int leaf = 0; leaf < TREE_WIDTH; leaf++) begin
+      offset_leaf[leaf] = '0;
+      if (leaf < N_LANES) begin
+        offset = lane_batches[leaf] - selection_batches_seen;
+        if (lane_mask[leaf] && offset[BATCH_BITS-1]) begin
+          offset_leaf[leaf] = offset;
+        end
+      end
+    end
+    for (int pair = 0; pair < TREE_WIDTH / 2; pair++) begin
+      offset_pair[pair] = $signed(offset_leaf[2 * pair]) < $signed(offset_leaf[2 * pair + 1])
+                          ? offset_leaf[2 * pair] : offset_leaf[2 * pair + 1];
+    end
+    for (int quad = 0; quad < TREE_WIDTH / 4; quad++) begin
+      offset_quad[quad] = $signed(offset_pair[2 * quad]) < $signed(offset_pair[2 * quad + 1])
+                          ? offset_pair[2 * quad] : offset_pair[2 * quad + 1];
+    end
+    offset_least = $signed(offset_quad[0]) < $signed(offset_quad[1]) ? offset_quad[0] : offset_quad[1];
+    join_batch_next = selection_batches_seen + offset_least;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      join_batch <= '0;
+    end else begin
+      join_batch <= join_batch_next;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      join_now[lane] = requested_mask[lane] && !lane_mask[lane] && !placed[lane] && !joined[lane];
+      relevel[lane] = boundary && !requested_mask[lane] && !lane_mask[lane] && !placed[lane] && !joined[lane];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_batches <= '0;
       lane_started <= '0;
+      placed <= '0;
+      joined <= '0;
     end else begin
       for (int lane = 0; lane < N_LANES; lane++) begin
-        if (realign) begin
+        if (realign && requested_mask[lane]) begin
           lane_batches[lane] <= selection_batches_seen;
           lane_started[lane] <= 1'b0;
-        end else if (header_taken[lane]) begin
+        end else if (header_counted[lane]) begin
           if (head_batch_last) begin
             lane_batches[lane] <= lane_batches[lane] + 1'b1;
             lane_started[lane] <= 1'b0;
           end else begin
             lane_started[lane] <= 1'b1;
           end
+        end else if (join_now[lane]) begin
+          lane_batches[lane] <= join_batch;
+        end else if (relevel[lane]) begin
+          lane_batches[lane] <= selection_batches_seen;
+        end
+
+        // Placed: the column has sent a segment while disabled. Joined: a change that enables
+        // it has placed it, which a withdrawn request undoes.
+        if (realign && lane_mask[lane] && !requested_mask[lane]) begin
+          placed[lane] <= 1'b0;
+        end else if (header_counted[lane] && !lane_mask[lane]) begin
+          placed[lane] <= 1'b1;
+        end
+        if (realign || !requested_mask[lane]) begin
+          joined[lane] <= 1'b0;
+        end else if (join_now[lane]) begin
+          joined[lane] <= 1'b1;
         end
       end
     end

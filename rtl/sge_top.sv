@@ -106,6 +106,7 @@ module sge_top
   logic                                enable_next;
   logic                                pending;
   logic                                realign;
+  logic                                boundary;
   logic                                lane_ahead;
   logic                                requested_enable;
   logic                                requested_runform;
@@ -149,8 +150,10 @@ module sge_top
     .enable              (enable),
     .enable_next         (enable_next),
     .lane_mask           (lane_mask),
+    .requested_mask      (requested_mask),
     .pending             (pending),
     .realign             (realign),
+    .boundary            (boundary),
     .selection_batches   (selection_batches),
     .selection_open      (selection_open),
     .lane_batches        (lane_batches),
@@ -226,6 +229,7 @@ module sge_top
     .enable_next          (enable_next),
     .pending              (pending),
     .realign              (realign),
+    .boundary             (boundary),
     .lane_ahead           (lane_ahead),
     .lane_batches         (lane_batches),
     .lane_started         (lane_started),

@@ -62,8 +62,8 @@ BASE_EDITS = [
      "    if (data != REVISION_METAL_1)\n      fail($sformatf(\"REVISION %h after a refused write\", data));\n"),
     ("    if (data != REVISION)\n      fail($sformatf(\"REVISION %h in test mode\", data));\n",
      "    if (data != REVISION_METAL_1)\n      fail($sformatf(\"REVISION %h in test mode\", data));\n"),
-    ("      \"clock_gates\": run_clock_gates();\n",
-     "      \"clock_gates\": run_clock_gates();\n      \"saturate\": run_saturate();\n"),
+    ("        \"clock_gates\": run_clock_gates();\n",
+     "        \"clock_gates\": run_clock_gates();\n        \"saturate\": run_saturate();\n"),
 ]
 
 COALESCE_EDITS = [
