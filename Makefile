@@ -28,7 +28,7 @@ help:
 	@echo "make saturate-sim  release 1.3's saturation simulation on the patched RTL of both revisions (SATURATE_RTL=, COALESCE_SATURATE_RTL=)"
 	@echo "make saturate-gates  the same on the changed top and lane netlists of both revisions, counters loaded through the scan chains"
 	@echo "make mutant-tests-saturate  mutants of the saturating counters against the saturation run"
-	@echo "make change-layout REVISION=saturate|coalesce_saturate  release 1.3's metal-only change on the routed 1.2 layouts"
+	@echo "make change-layout REVISION=saturate|coalesce_saturate  the metal-only change on the routed 1.2 lanes"
 	@echo "make lane-place   lane partition through placement"
 	@echo "make top-place    top level through placement, lanes as blocks"
 	@echo "make reset-xcheck  four-state check that no control output is unknown after reset"
@@ -42,7 +42,7 @@ help:
 	@echo "make bumps        regenerate the top's supply feed points"
 	@echo "make release-1.0-floorplans  release 1.0's floorplans from its commit, for the frozen checks"
 	@echo "make release-sums-check RELEASE=1.2  the layouts in build/ against a release's committed sums (release-sums writes them)"
-	@echo "make -j2 signoff  1.2's layouts, the change, the sign-off command and the own checks at all four revisions, hand-off"
+	@echo "make -j2 signoff  1.2's and 1.3's lanes, the tops, the sign-off command and the own checks at both shipped revisions, hand-off"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and constraints for chip integration"
 	@echo "make ci           what CI runs"
 
@@ -92,9 +92,12 @@ check-floorplan: $(LANE_RESULTS)/3_place.def
 # The routed top against the plan, and a later revision's lanes against the base floorplan
 N_LANES := $(shell sed -n 's/.*localparam *int *N_LANES *= *\([0-9]*\).*/\1/p' rtl/sge_pkg.sv)
 
-check-floorplan-top: $(TOP_RESULTS)/6_final.def
+$(BASE_TOP_RESULTS)/2_floorplan.def: $(BASE_TOP_RESULTS)/2_floorplan.odb
+	$(call release_def,$<,$@)
+
+check-floorplan-top: $(TOP_RESULTS)/6_final.def $(if $(REVISION_SUFFIX),$(BASE_TOP_RESULTS)/2_floorplan.def)
 	$(PYTHON) scripts/check_floorplan.py --level top --lanes $(N_LANES) --def $< --config flow/sge_top/config.mk \
-		$(if $(REVISION_SUFFIX),--base-def $(BASE_TOP_RESULTS)/6_final.def) \
+		$(if $(REVISION_SUFFIX),--base-def $(BASE_TOP_RESULTS)/2_floorplan.def) \
 		--lef $(CELL_LEFS) $(LANE_VIEWS)/sge_lane.lef
 
 # The README's picture: the placed lane at 0.2 um a pixel, in 16 colours
@@ -113,15 +116,16 @@ runs/img/sge_top_place.png runs/img/sge_top_final.png: runs/img/%.png: $(TOP_DIR
 readme-picture: runs/img/sge_lane_place.png runs/img/sge_top_place.png runs/img/sge_top_final.png
 
 # Sign-off from a clean checkout
-# Release 1.2's layouts are built first, at both revisions, and checked against
-# their committed sums. The change's stage then makes release 1.3's layouts from
-# them. Each of the four revisions is then signed off on its own, the lane and
-# then the top (which needs the lane's run), followed by the project's own
-# checks, and at the end the hand-off of every revision is written. Any failure
-# stops the target with its reason. Under make -j2 two revisions' sign-offs
-# run side by side, each into its own log in build/, the changed ones first.
-# One sign-off already keeps every core busy, and four at once starved the RTL
-# check's reading of the design past its time-out.
+# Release 1.2's lanes are built first, at both revisions, and checked against
+# their committed sums, and the change's stage makes release 1.3's lanes from
+# them, which are checked against theirs. The top of each shipped revision is
+# then laid out from its patched RTL. Each revision is signed off on its own,
+# the lane and then the top (which needs the lane's run), followed by the
+# project's own checks, and at the end the hand-off of both is written. Any
+# failure stops the target with its reason. Under make -j2 the two revisions'
+# sign-offs run side by side, each into its own log in build/. One sign-off
+# already keeps every core busy, and four at once starved the RTL check's
+# reading of the design past its time-out.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
 SIGNOFF_FLAGS ?=
 
@@ -143,15 +147,19 @@ signoff-revision: signoff-top reset-xcheck
 
 signoff-layouts: tools-present
 	for revision in $(RELEASE_REVISIONS); do \
-		$(MAKE) --no-print-directory lane-final lane-views top-final REVISION=$$revision || exit 1; \
+		$(MAKE) --no-print-directory lane-final lane-views REVISION=$$revision || exit 1; \
 	done
-	$(MAKE) --no-print-directory release-sums-check RELEASE=1.2
+	$(MAKE) --no-print-directory release-sums-check RELEASE=1.2 SUM_LEVEL=sge_lane
 	for revision in $(CHANGE_REVISIONS); do \
-		$(MAKE) --no-print-directory lane-synth top-synth REVISION=$$revision && \
+		$(MAKE) --no-print-directory lane-synth REVISION=$$revision && \
 		$(MAKE) --no-print-directory change-layout REVISION=$$revision || exit 1; \
 	done
+	$(MAKE) --no-print-directory release-sums-check RELEASE=1.3 SUM_LEVEL=sge_lane
+	for revision in $(CHANGE_REVISIONS); do \
+		$(MAKE) --no-print-directory top-final REVISION=$$revision || exit 1; \
+	done
 
-REVISION_SIGNOFFS := $(addprefix signoff-revision-,$(CHANGE_REVISIONS) $(RELEASE_REVISIONS))
+REVISION_SIGNOFFS := $(addprefix signoff-revision-,$(CHANGE_REVISIONS))
 
 $(REVISION_SIGNOFFS): signoff-revision-%: | signoff-layouts
 	$(MAKE) --no-print-directory signoff-revision REVISION=$* > $(BUILD_DIR)/signoff-revision-$*.log 2>&1 \
@@ -159,8 +167,8 @@ $(REVISION_SIGNOFFS): signoff-revision-%: | signoff-layouts
 	grep -h '^SIGNOFF ' $(BUILD_DIR)/signoff-revision-$*.log
 
 signoff: $(REVISION_SIGNOFFS)
-	$(MAKE) --no-print-directory handoff REVISIONS="$(RELEASE_REVISIONS) $(CHANGE_REVISIONS)"
-	$(MAKE) --no-print-directory release-sums RELEASE=1.3 RELEASE_SUMS=$(BUILD_DIR)/release-1.3.sha256
+	$(MAKE) --no-print-directory handoff REVISIONS="$(CHANGE_REVISIONS)"
+	$(MAKE) --no-print-directory release-sums RELEASE=1.4 RELEASE_SUMS=$(BUILD_DIR)/release-1.4.sha256
 
 ci: tools-present test reset-xcheck mutant-tests bench bench-coalesce coalesce-wrap saturate-tb-patches-check saturate-sim mutant-tests-saturate lane-place spare-report-lane-check lane-prove early-lane top-synth early-top check-floorplan
 

@@ -1,8 +1,10 @@
-# Release 1.3: the metal-only change's revisions beside release 1.2's
+# The shipped revisions with saturating counters
 #
 # saturate is the base revision changed and coalesce_saturate the coalesce
-# revision changed. Their layouts come from the change's stage on the routed
-# 1.2 layouts (flow/saturate.mk) and never from the flow's own stages.
+# revision changed. Their lanes come from the metal-only change's stage on the
+# routed 1.2 lanes (flow/saturate.mk) and never from the flow's own stages.
+# Their tops are laid out by the top's flow from the patched RTL, on the base
+# floorplan, and keep release 1.0's outline and pins.
 
 RELEASE_REVISIONS := base coalesce
 CHANGE_REVISIONS := saturate coalesce_saturate
@@ -22,14 +24,14 @@ coalesce_saturate_TOP_RESULTS := $(call change_results,coalesce_saturate,top)
 coalesce_saturate_TOP_VIEWS := $(BUILD_DIR)/coalesce_saturate/sge_top/views
 
 # The flow's stage databases before routing never exist in a changed
-# revision's folders (placement is the start's copy). Marked intermediate, they
-# are not built as long as the databases after them are newer than what the
-# stages would be built from, so that the sign-off and the own checks can name
-# the final layout without starting the flow in those folders.
+# revision's lane folder (placement is the start's copy). Marked intermediate,
+# they are not built as long as the databases after them are newer than what
+# the stages would be built from, so that the sign-off and the own checks can
+# name the final lane without starting the lane's flow in that folder.
 ifneq ($(filter $(REVISION),$(CHANGE_REVISIONS)),)
-.INTERMEDIATE: $(foreach stage,1_2_yosys.v 2_floorplan.odb 4_cts.odb 5_route.odb,\
-	$(LANE_RESULTS)/$(stage) $(TOP_RESULTS)/$(stage)) \
-	$(LANE_DIR)/floorplan.mk $(LANE_DIR)/base_floorplan.txt $(TOP_DIR)/floorplan.mk $(TOP_DIR)/base_floorplan.txt
+.INTERMEDIATE: $(foreach stage,1_2_yosys.v 2_floorplan.odb 4_cts.odb 5_route.odb,$(LANE_RESULTS)/$(stage)) \
+	$(LANE_DIR)/floorplan.mk $(LANE_DIR)/base_floorplan.txt
+FROZEN_TOP_START := $(RELEASE_1_0_TOP_DEF)
 endif
 
 # Own checks that only a changed revision has
@@ -46,10 +48,10 @@ TARGETS_LANE_NETLIST := $($(REVISION)_TARGETS_NETLIST)
 TARGETS_BASE_LANE_NETLIST := $(if $(filter coalesce_saturate,$(REVISION)),$(BASE_LANE_RESULTS)/1_2_yosys.v)
 endif
 
-# Slack of the change's paths
+# Slack of the change's paths in the lane
 # The event's path into each counter before and after the change, and the
 # saturation path after it, at SS for setup and at FF for hold, one corner a
-# session. The start's layouts give the paths before the change.
+# session. The start's layout gives the paths before the change.
 PATHS_DIR ?= $(OWN_CHECKS_DIR)/change_paths
 # The final constraints name an SS library for the ports' driving cell, so
 # the FF session reads that library last, after the FF cells have bound.
@@ -68,16 +70,12 @@ change_paths = mkdir -p $(PATHS_DIR) && \
 ifneq ($(filter $(REVISION),$(CHANGE_REVISIONS)),)
 PATHS_START_ROOT := $(if $(filter saturate,$(REVISION)),$(BUILD_DIR),$(BUILD_DIR)/coalesce)
 PATHS_START_LANE := $(PATHS_START_ROOT)/sge_lane/results/asap7/sge_lane/$($(REVISION)_START)
-PATHS_START_TOP := $(PATHS_START_ROOT)/sge_top/results/asap7/sge_top/$($(REVISION)_START)
-PATHS_START_VIEWS := $(PATHS_START_ROOT)/sge_lane/abstract
 
 change-paths:
 	rm -rf $(PATHS_DIR)
 	$(foreach corner,SS FF,\
 	$(call change_paths,lane,before,$(corner),$(PATHS_START_LANE),$(MACRO_LIBERTY),$(LANE_RESULTS)/eco_connections.tsv) && \
-	$(call change_paths,lane,after,$(corner),$(LANE_RESULTS),$(MACRO_LIBERTY),$(LANE_RESULTS)/eco_connections.tsv) && \
-	$(call change_paths,top,before,$(corner),$(PATHS_START_TOP),$(PATHS_START_VIEWS)/sge_lane_$(corner).lib,$(TOP_RESULTS)/eco_connections.tsv) && \
-	$(call change_paths,top,after,$(corner),$(TOP_RESULTS),$(LANE_VIEWS)/sge_lane_$(corner).lib,$(TOP_RESULTS)/eco_connections.tsv) && ) true
+	$(call change_paths,lane,after,$(corner),$(LANE_RESULTS),$(MACRO_LIBERTY),$(LANE_RESULTS)/eco_connections.tsv) && ) true
 
 .PHONY: change-paths
 endif

@@ -1,9 +1,10 @@
-# Release 1.3: saturating status counters as a metal-only change on the routed layouts of release 1.2
+# Saturating status counters as a metal-only change on the routed lanes of release 1.2
 
 # The change is a flow variant of each revision, REVISION=saturate on base and
-# REVISION=coalesce_saturate on coalesce, built in build/REVISION. It starts
-# from the released databases and never from this variant's own earlier
-# stages, so no target here reaches 1_2_yosys.v to 5_route.odb.
+# REVISION=coalesce_saturate on coalesce, built in build/REVISION. The lane
+# starts from the released database and never from this variant's own earlier
+# stages, so no lane target here reaches 1_2_yosys.v to 5_route.odb. The top
+# of these revisions is laid out by its own flow from the patched RTL.
 ifneq ($(filter saturate coalesce_saturate,$(REVISION)),)
 
 ifeq ($(REVISION),saturate)
@@ -18,8 +19,6 @@ endif
 START_LANE_RESULTS := $(START_ROOT)/sge_lane/results/asap7/sge_lane/$(START_REVISION)
 START_LANE_REPORTS := $(START_ROOT)/sge_lane/reports/asap7/sge_lane/$(START_REVISION)
 START_LANE_VIEWS := $(START_ROOT)/sge_lane/abstract
-START_TOP_RESULTS := $(START_ROOT)/sge_top/results/asap7/sge_top/$(START_REVISION)
-START_TOP_REPORTS := $(START_ROOT)/sge_top/reports/asap7/sge_top/$(START_REVISION)
 
 # Copies of the released layouts that the change starts from, which the
 # sign-off's frozen checks also read
@@ -30,12 +29,10 @@ SATURATE_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/top.mk -f $
 	REVISION=$(REVISION)
 
 # Checksums of the released outputs
-# The released layouts of both levels and the lane's views are summed before
-# and after each step of the change, also when the step fails, to show that
-# it wrote none of them. An empty views folder leaves the pattern unexpanded,
-# so sha256sum fails.
-RELEASED_OUTPUTS = $(addprefix $(START_LANE_RESULTS)/,$(START_FILES)) $(addprefix $(START_TOP_RESULTS)/,$(START_FILES)) \
-	$(START_LANE_VIEWS)/*
+# The released lane layout and its views are summed before and after the
+# change, also when it fails, to show that it wrote none of them. An empty
+# views folder leaves the pattern unexpanded, so sha256sum fails.
+RELEASED_OUTPUTS = $(addprefix $(START_LANE_RESULTS)/,$(START_FILES)) $(START_LANE_VIEWS)/*
 RELEASED_SUMS := $(REVISION_DIR)/released_outputs
 
 saturate-sums-before:
@@ -54,12 +51,8 @@ saturate-sums-after:
 with_sums = $(SATURATE_MAKE) saturate-sums-before && \
 	{ $(SATURATE_MAKE) $(1); status=$$?; $(SATURATE_MAKE) saturate-sums-after || exit 1; exit $$status; }
 
-saturate-lane-final:
+saturate-lane-final change-layout:
 	$(call with_sums,saturate-lane-steps)
-
-# Both levels, the lane first
-saturate-top-final change-layout:
-	$(call with_sums,saturate-top-steps)
 
 # Start of each level
 # The copy is checked against the sums of the released files, and the
@@ -79,8 +72,6 @@ $(START_COPY)/%/origin: FORCE
 $(START_COPY)/sge_lane/6_final.odb: $(START_COPY)/sge_lane/origin $(START_LANE_RESULTS)/6_final.odb
 	$(call copy_start,$(START_LANE_RESULTS),$(@D))
 
-$(START_COPY)/sge_top/6_final.odb: $(START_COPY)/sge_top/origin $(START_TOP_RESULTS)/6_final.odb
-	$(call copy_start,$(START_TOP_RESULTS),$(@D))
 
 # Settings of the stage
 # Wires are sized with the SS Liberty and the constraints' slew limit, as the
@@ -103,11 +94,6 @@ LANE_COUNTERS := segments u_status.counter[0][ u_intake.hin_valid \
 	clashes u_status.counter[4][ u_payload.clash_event \
 	batches u_status.counter[5][ u_ranges.batch_event \
 	$(if $(filter coalesce_saturate,$(REVISION)),merges u_status.counter[6][ u_trim.merge_event)
-TOP_COUNTERS := drops u_seg_in.drops[ u_seg_in.u_drop_enable.u_cell \
-	sel_errors u_sel_decode.errors[ u_sel_decode.u_error_enable.u_cell
-# Bit 0 of the metal revision moves from the tie-low cell to the tie-high one.
-TOP_REVISION_PAIR := u_regs.g_metal_revision[0].u_bit.u_tie_low L u_regs.g_metal_revision[0].u_bit.u_tie_high H
-
 # $(call eco_stage,LEVEL,START,RESULTS,LOGS,LIBERTY,SDC,COUNTERS,SIGNAL_LAYERS,CLOCK_LAYERS,REVISION_PAIR)
 define eco_stage
 rm -rf $(3) $(4)
@@ -182,33 +168,9 @@ $(LANE_DIR)/views.done: $(LANE_DIR)/final.done $(LANE_SDC) $(VIEW_SCRIPT)
 saturate-lane-steps: $(LANE_DIR)/views.done
 	head -n 4 $(LANE_REPORTS)/6_final_timing.rpt
 
-# Top, on the changed lane's views and layout
-TOP_ECO_LOGS := $(TOP_DIR)/logs/asap7/sge_top/$(REVISION)
-
-$(TOP_RESULTS)/6_1_fill.odb: $(START_COPY)/sge_top/6_final.odb $(LANE_DIR)/views.done $(ECO_STAGE)
-	$(call eco_stage,top,$(START_COPY)/sge_top,$(TOP_RESULTS),$(TOP_ECO_LOGS),$(ECO_SS_LIBERTY) $(LANE_VIEWS)/sge_lane_SS.lib,$(TOP_SDC),$(TOP_COUNTERS),M2-M7,M4-M7,$(TOP_REVISION_PAIR))
-
-$(TOP_DIR)/final.done: $(TOP_RESULTS)/6_1_fill.odb $(LANE_DIR)/final.done $(TOP_SCRIPTS)/pre_final.tcl \
-		$(PROJECT_ROOT)/flow/scripts/final_timing.tcl $(PROJECT_ROOT)/flow/scripts/gds_pins.py $(ECO_SCRIPTS)/eco_routed.tcl \
-		$(TOP_NETLIST)
-	rm -f $@
-	$(call copy_reports,$(START_TOP_REPORTS),$(TOP_REPORTS))
-	$(call copy_placement,$(START_TOP_RESULTS),$(TOP_RESULTS))
-	$(TOP_FLOW) do-6_report
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
-	$(TOP_FLOW) do-gds LANE_GDS=$(LANE_RESULTS)/6_final.gds
-	klayout -b -rd gds=$(TOP_RESULTS)/6_final.gds -rd top=sge_top -r $(PROJECT_ROOT)/flow/scripts/gds_pins.py \
-		> $(TOP_DIR)/gds_pins.log 2>&1 || { tail -n 20 $(TOP_DIR)/gds_pins.log; exit 1; }
-	tail -n 1 $(TOP_DIR)/gds_pins.log
-	$(call eco_routed,$(TOP_RESULTS),$(ECO_SS_LIBERTY) $(LANE_VIEWS)/sge_lane_SS.lib,$(TOP_ECO_LOGS)/6_2_routed.log)
-	touch $@
-
-saturate-top-steps: $(TOP_DIR)/final.done
-	head -n 4 $(TOP_REPORTS)/6_final_timing.rpt
-
 FORCE:
 
-.PHONY: saturate-lane-final saturate-top-final change-layout saturate-lane-steps saturate-top-steps \
+.PHONY: saturate-lane-final change-layout saturate-lane-steps \
 	saturate-sums-before saturate-sums-after FORCE
 
 endif

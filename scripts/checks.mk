@@ -130,14 +130,14 @@ SPARE_LANE_REPORT ?= $(SPARE_DIR)/sge_lane.rpt
 SPARE_TOP_REPORT ?= $(SPARE_DIR)/sge_top.rpt
 SPARE_PAIR_CELLS := TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H
 
-# A metal-only change's revision is judged against the change's record of the
-# connections that it set, written beside its results, and against its metal
-# revision. Its spares and counters are those of the released revision that
-# the change started from, so the fabric's settings are read as that one's.
+# A metal-only change's lane is judged against the change's record of the
+# connections that it set, written beside its results, and both levels against
+# the revision's metal revision. The lane's spares and counters are those of
+# the released revision that the change started from, so the fabric's settings
+# are read as that one's.
 SPARE_CHANGED_REVISIONS := saturate coalesce_saturate
 ifneq ($(filter $(SPARE_CHANGED_REVISIONS),$(REVISION)),)
 SPARE_LANE_CONNECTIONS ?= $(LANE_RESULTS)/eco_connections.tsv
-SPARE_TOP_CONNECTIONS ?= $(TOP_RESULTS)/eco_connections.tsv
 SPARE_METAL_REVISION ?= 0x01
 SPARE_SETTINGS_VARIANT := $(if $(filter coalesce_saturate,$(REVISION)),coalesce,base)
 endif

@@ -1,8 +1,6 @@
 include = ["signoff/sge_top.limits.toml", "signoff/sge_top.common.toml", "signoff/sge_top.bumps.toml"]
 design = "designs/sge_top_coalesce_saturate.json"
 
-# The netlist is proved against the patched RTL's synthesis, since the change
-# itself is wired in the routed layout.
 [files]
 synth = "build/coalesce_saturate/sge_top/synth/sge_top.v"
 def = "build/coalesce_saturate/sge_top/results/asap7/sge_top/coalesce_saturate/6_final.def"
@@ -12,10 +10,12 @@ gds = "build/coalesce_saturate/sge_top/results/asap7/sge_top/coalesce_saturate/6
 [power]
 workload = "test=coalesce_workload"
 
+# The top is laid out anew from the patched RTL on the base floorplan, and
+# must still drop into the place of release 1.0.
 [frozen]
-start = "build/coalesce/sge_top/results/asap7/sge_top/coalesce/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "Release 1.3 is release 1.2's coalesce top changed in the metal layers alone: spare cells and a revision tie are rewired and their nets routed again, and every cell, fill cell, tap, pin and the outline stay where 1.2 put them."
+start = "build/release-1.0/sge_top.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "Chip integration takes every release in place of release 1.0 (commit 4b1d4dc), so the top keeps its outline, pins and pin order."
 
 [[macro]]
 name = "sge_lane"

@@ -1,17 +1,17 @@
 include = ["signoff/sge_top.limits.toml", "signoff/sge_top.common.toml", "signoff/sge_top.bumps.toml"]
 design = "designs/sge_top_saturate.json"
 
-# The netlist is proved against the patched RTL's synthesis, since the change
-# itself is wired in the routed layout.
 [files]
 synth = "build/saturate/sge_top/synth/sge_top.v"
 def = "build/saturate/sge_top/results/asap7/sge_top/saturate/6_final.def"
 gds = "build/saturate/sge_top/results/asap7/sge_top/saturate/6_final.gds"
 
+# The top is laid out anew from the patched RTL on the base floorplan, and
+# must still drop into the place of release 1.0.
 [frozen]
-start = "build/sge_top/results/asap7/sge_top/base/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "Release 1.3 is release 1.2's top changed in the metal layers alone: spare cells and a revision tie are rewired and their nets routed again, and every cell, fill cell, tap, pin and the outline stay where 1.2 put them."
+start = "build/release-1.0/sge_top.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "Chip integration takes every release in place of release 1.0 (commit 4b1d4dc), so the top keeps its outline, pins and pin order."
 
 [[macro]]
 name = "sge_lane"
