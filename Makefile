@@ -119,7 +119,7 @@ readme-picture: runs/img/sge_lane_place.png runs/img/sge_top_place.png runs/img/
 # Release 1.2's lanes are built first, at both revisions, and checked against
 # their committed sums, and the change's stage makes release 1.3's lanes from
 # them, which are checked against theirs. The top of each shipped revision is
-# then laid out from its patched RTL. Each revision is signed off on its own,
+# then laid out from its patched RTL on the base top's floorplan. Each revision is signed off on its own,
 # the lane and then the top (which needs the lane's run), followed by the
 # project's own checks, and at the end the hand-off of both is written. Any
 # failure stops the target with its reason. Under make -j2 the two revisions'
@@ -155,6 +155,7 @@ signoff-layouts: tools-present
 		$(MAKE) --no-print-directory change-layout REVISION=$$revision || exit 1; \
 	done
 	$(MAKE) --no-print-directory release-sums-check RELEASE=1.3 SUM_LEVEL=sge_lane
+	$(MAKE) --no-print-directory top-floorplan REVISION=base
 	for revision in $(CHANGE_REVISIONS); do \
 		$(MAKE) --no-print-directory top-final REVISION=$$revision || exit 1; \
 	done
