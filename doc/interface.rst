@@ -326,7 +326,8 @@ old values stay in use until then. While a change is pending:
 - the selection port accepts words only while a batch is open on it, or
   while some enabled lane has accepted a segment of a batch that the
   selection has not yet closed, so every batch that has begun on either side
-  is completed,
+  is completed. Because ``sel_ready`` is registered, one more word can be
+  taken in the cycle in which the change reaches the core,
 - the segment port passes a new segment on only for a batch that the
   selection has already opened or closed and that its lane has not yet
   finished; a segment that has begun always completes. Because
@@ -353,14 +354,23 @@ is then dropped, unless a change that enables the column applies first.
 
 A column that has sent no segment since it was disabled is placed by the
 engine. Whenever the engine is idle at a boundary, such a column stands at
-the next batch that the selection will open. When a change that enables it
-reaches the core (``STATUS.PENDING`` is set), it joins at the oldest batch
-that the selection has not closed, or that some enabled column has not yet
-sent its last segment of. Its sender must send that batch and every later
-one. The segments of batches that began before the change applies are
-dropped, and the change applies only after the column has sent them. A
-column that has sent a segment while disabled keeps its own count, and its
-sender must send every later batch.
+the next batch that the selection will open. A write reaches the core, and
+``STATUS.PENDING`` reads 1, three ``clk`` cycles after the ``pclk`` edge that
+completes it. When a change that enables such a column reaches the core, the
+column joins at the oldest batch that the selection has not closed, or whose
+last segment some enabled column has not yet sent (a segment counts as sent
+once the port has taken its header). Its sender must send that batch and
+every later one. The segments of batches that began before the change
+applies are dropped, and the change applies only after the column has sent
+them.
+
+A column that has sent a segment while disabled keeps its own count, and
+its sender must send every later batch. A sender that goes on sending after
+its column has been disabled must send the column's first segment after the
+change before the engine is next idle at a boundary, and before a change
+that enables the column again reaches the core. Otherwise the engine places
+the column as one that has sent nothing, and its late segments go to later
+batches.
 
 For example, with ``LANE_MASK`` = 0x01 and column 1 silent, the predicate
 engine may already have sent batch 1's ranges to lane 0, with column 0's

@@ -1154,16 +1154,26 @@ included. It writes the record of its connections (``eco_connections.tsv``),
 the prediction and, after the flow's final report, each new net's routed
 length and slew beside it. The start's placed database and reports are
 copied beside the result, since the change keeps the placement. The lane's
-views come next, one corner a session, and the top's stage starts from the
-released top with those views and the changed lane's GDS. The released
-folders are only read, and their sums before and after each level's stage
-show it.
+views come next, one corner a session. The released folders are only read,
+and their sums before and after the stage show it.
+
+Release 1.3 changed the top the same way. From release 1.4 the top's RTL
+differs in more than the counters (section Control changes of the Interface
+specification), so the top of each shipped revision is laid out anew by the
+top's own flow from the patched RTL, on the base floorplan and against the
+changed lane's views and GDS. Its spare fabric is placed again as in release
+1.2, and its metal revision is 1 from the RTL. The rules of the top's stage
+stay in ``eco/saturate/top_change.mk``, out of the build, and run at commit
+f47c2ab. The changed lanes still come from this stage, and ``make
+release-sums-check RELEASE=1.3 SUM_LEVEL=sge_lane`` shows that they are
+release 1.3's.
 
 The sign-off configurations ``sge_lane_saturate``, ``sge_top_saturate``,
 ``sge_lane_coalesce_saturate`` and ``sge_top_coalesce_saturate`` include the
-locked limits unchanged. Their ``[frozen]`` start is the 1.2 DEF of the same
-level and revision, with ``base_layers``, ``pins``, ``pin_order`` and
-``outline`` kept.
+locked limits unchanged. The lanes' ``[frozen]`` start is the 1.2 DEF of the
+same revision, with ``base_layers``, ``pins``, ``pin_order`` and ``outline``
+kept. The tops keep ``pins``, ``pin_order`` and ``outline`` of release 1.0's
+floorplan, as the base top of every release does.
 
 The spare report (``make spare-report``) lists every spare by cluster, type
 and place, and for each counter group the distances along the new path and
