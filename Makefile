@@ -119,7 +119,9 @@ readme-picture: runs/img/sge_lane_place.png runs/img/sge_top_place.png runs/img/
 # Release 1.2's lanes are built first, at both revisions, and checked against
 # their committed sums, and the change's stage makes release 1.3's lanes from
 # them, which are checked against theirs. The top of each shipped revision is
-# then laid out from its patched RTL on the base top's floorplan. Each revision is signed off on its own,
+# then laid out from its patched RTL on the base top's floorplan. What both
+# revisions read (the base floorplan's DEF and release 1.0's floorplans) is
+# built here, before their sign-offs run side by side. Each revision is signed off on its own,
 # the lane and then the top (which needs the lane's run), followed by the
 # project's own checks, and at the end the hand-off of both is written. Any
 # failure stops the target with its reason. Under make -j2 the two revisions'
@@ -156,6 +158,7 @@ signoff-layouts: tools-present
 	done
 	$(MAKE) --no-print-directory release-sums-check RELEASE=1.3 SUM_LEVEL=sge_lane
 	$(MAKE) --no-print-directory top-floorplan REVISION=base
+	$(MAKE) --no-print-directory $(BASE_TOP_RESULTS)/2_floorplan.def release-1.0-floorplans
 	for revision in $(CHANGE_REVISIONS); do \
 		$(MAKE) --no-print-directory top-final REVISION=$$revision || exit 1; \
 	done
