@@ -65,7 +65,7 @@
       "+test=workload",
       "+test=intake",
       "+test=latency",
-      "+test=batches,mask,change_hold,change_late,change_example",
+      "+test=batches,mask,change_hold,change_late,change_example,change_join",
       "+test=errors",
       "+test=bank",
       "+test=share",

@@ -67,7 +67,7 @@
       "+test=latency",
       "+test=batches",
       "+test=errors",
-      "+test=mask,change_hold,change_late,change_example",
+      "+test=mask,change_hold,change_late,change_example,change_join",
       "+test=bank",
       "+test=share",
       "+test=random",

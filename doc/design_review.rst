@@ -168,7 +168,7 @@ as in the plan's section Verification.
        dropped segments included, and a column that has sent nothing while
        disabled joins at a batch that the Interface specification's section
        Control changes names.
-     - Bench runs mask, change_hold, change_late and change_example
+     - Bench runs mask, change_hold, change_late, change_example and change_join
    * - S3
      - High
      - An APB reset in mid-stripe. The segment port closes, the lanes without
