@@ -85,6 +85,7 @@ $(TOP_DIR)/floorplan.mk: $(TOP_NETLIST) $(LANE_VIEWS)/sge_lane.lef $(PROJECT_ROO
 endif
 
 # Placement flow
+TOP_FINAL_SWAPS := $(wildcard $(PROJECT_ROOT)/flow/sge_top/final_swaps_$(REVISION).txt)
 TOP_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/sge_top/config.mk \
 	WORK_HOME=$(TOP_DIR) \
@@ -94,7 +95,8 @@ TOP_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	TOP_SDC=$(TOP_SDC) \
 	LANE_VIEWS=$(LANE_VIEWS) \
 	NUM_CORES=$(TOOL_THREADS) \
-	DONT_USE_CELLS='$(LANE_DONT_USE)'
+	DONT_USE_CELLS='$(LANE_DONT_USE)' \
+	$(if $(TOP_FINAL_SWAPS),PRE_FINAL_REPORT_TCL=$(TOP_SCRIPTS)/final_swaps.tcl TOP_FINAL_SWAPS=$(TOP_FINAL_SWAPS))
 
 # Each stage depends on its own hooks, so that a change restarts the flow
 # from the stage that it touches.
@@ -122,8 +124,11 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) do-route
 
 # Extraction, final timing at both corners, DEF and netlist
+# A revision with a list of cells to swap changes them before the report, as
+# the last timing repair of its routed top (flow/sge_top/final_swaps_REVISION.txt).
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef &: \
-		$(TOP_RESULTS)/5_route.odb $(TOP_SCRIPTS)/pre_final.tcl $(PROJECT_ROOT)/flow/scripts/final_timing.tcl
+		$(TOP_RESULTS)/5_route.odb $(TOP_SCRIPTS)/pre_final.tcl $(PROJECT_ROOT)/flow/scripts/final_timing.tcl \
+		$(if $(TOP_FINAL_SWAPS),$(TOP_FINAL_SWAPS) $(TOP_SCRIPTS)/final_swaps.tcl)
 	$(TOP_FLOW) do-finish
 
 # Layout, merged with the lanes' own, with the top's pin shapes also on the
