@@ -60,12 +60,13 @@ saturate-sim: saturate-sim-base saturate-sim-coalesce
 # be pointed at release 1.2's layouts, where it must fail.
 SATURATE_LANE_NETLIST ?= $(BUILD_DIR)/saturate/sge_lane/results/asap7/sge_lane/saturate/6_final.v
 SATURATE_TOP_NETLIST ?= $(BUILD_DIR)/saturate/sge_top/results/asap7/sge_top/saturate/6_final.v
-SATURATE_TOP_CHAINS ?= $(BUILD_DIR)/sge_top/reports/asap7/sge_top/base/3_scan_chains.rpt
+SATURATE_TOP_CHAINS ?= $(BUILD_DIR)/saturate/sge_top/reports/asap7/sge_top/saturate/3_scan_chains.rpt
 COALESCE_SATURATE_LANE_NETLIST ?= \
 	$(BUILD_DIR)/coalesce_saturate/sge_lane/results/asap7/sge_lane/coalesce_saturate/6_final.v
 COALESCE_SATURATE_TOP_NETLIST ?= \
 	$(BUILD_DIR)/coalesce_saturate/sge_top/results/asap7/sge_top/coalesce_saturate/6_final.v
-COALESCE_SATURATE_TOP_CHAINS ?= $(BUILD_DIR)/coalesce/sge_top/reports/asap7/sge_top/coalesce/3_scan_chains.rpt
+COALESCE_SATURATE_TOP_CHAINS ?= \
+	$(BUILD_DIR)/coalesce_saturate/sge_top/reports/asap7/sge_top/coalesce_saturate/3_scan_chains.rpt
 SATURATE_GATES_DIR := $(BUILD_DIR)/saturate-gates
 SATURATE_SCAN_LOADER := $(PROJECT_ROOT)/scripts/saturate_load_scan.sv
 SATURATE_CHAIN_MAP := $(PROJECT_ROOT)/scripts/scan_chain_map.py
