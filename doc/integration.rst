@@ -10,6 +10,19 @@ views of each revision after ``make signoff`` has passed.
 Releases
 --------
 
+Release 1.4 takes the place of release 1.3 with the same outline, pins, pin
+order, supply pins, clocks and port budgets, held by the top's frozen check
+against release 1.0's floorplan. The lanes are release 1.3's, file for file.
+The top is laid out anew, so its GDS, netlist, SPEF, LEF obstructions and
+Liberty views are new and must be taken together with the lanes' of the same
+set. ``REVISION`` reads as in release 1.3, so a host cannot tell the two
+apart by the register. What changes for a host is how a ``LANE_MASK`` change
+places the segments of the columns that it enables: every column counts its
+own batches, also while it is disabled, and a column that has sent nothing
+since it was disabled joins at the batch that the Interface specification's
+section Control changes names. A sender that enables a column must send that
+batch and every later one for it.
+
 Release 1.3 is release 1.2 changed in the metal layers alone. Every cell,
 fill cell, tap, pin and the power grid stand where release 1.2 put them, and
 only signal routing differs, so the LEF of both levels is unchanged while the
@@ -91,11 +104,10 @@ Hand-off sets
 -------------
 
 Each revision is handed off as a set of its own, with the folders ``top``
-and ``lane`` and a ``MANIFEST`` of SHA-256 checksums. Release 1.3's sets are
+and ``lane`` and a ``MANIFEST`` of SHA-256 checksums. Release 1.4's sets are
 ``build/handoff/saturate`` (base) and ``build/handoff/coalesce_saturate``
-(coalesce), and release 1.2's stay beside them in ``build/handoff/base`` and
-``build/handoff/coalesce``. ``make -j2 signoff`` writes all four, and ``make
-handoff REVISIONS="saturate coalesce_saturate"`` writes release 1.3's alone.
+(coalesce), which ``make -j2 signoff`` writes. Earlier releases' sets come
+from their own commits.
 Every set is taken from layouts with the same folders, so the sets hold the
 same files.
 
@@ -191,4 +203,5 @@ VDD, each bump a row of points on the M9 straps under its 16 um pad. At the
 workload's 232 mW (36 mW a lane, most of it in the SRAM models) the worst
 static drop is 1.70% on VDD in the top and 0.46% in a lane, 2.16% together
 against 3% (r19). The coalesce revision, at 231 mW from its run-form
-workload, gives 1.71% and 0.71%, 2.42% together (r19). Other bump positions need a new drop analysis.
+workload, gives 1.71% and 0.71%, 2.42% together (r19). The new tops of
+release 1.4 give the same drops, 1.70% and 1.71% (r23). Other bump positions need a new drop analysis.

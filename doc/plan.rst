@@ -1370,7 +1370,14 @@ check passed at all four revisions, the hand-off of all four was written
 and ``signoff run --release`` passed at the four changed levels (r22).
 The make was ended once by a restart of the shell that held it, with no
 check failed, and its remaining part was finished in the same clone with
-nothing changed. The figures below are release 1.3's, from the sign-off, in ps:
+nothing changed. Release 1.4 mends control changes in the top's RTL, so the
+tops of both shipped revisions are laid out anew and the lanes stay release
+1.3's. A fresh clone of its commit signed off both revisions at both levels
+with every own check and wrote the hand-off of both, after five earlier
+clones had stopped on faults of the make, on one setup path and one slew
+limit at the new tops and on one input path in flat timing, each mended by
+its own commit (r23). The figures below are release 1.4's, from the
+sign-off, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1391,11 +1398,11 @@ nothing changed. The figures below are release 1.3's, from the sign-off, in ps:
      - +17.2
      - +7.6
    * - Top, base
-     - +19.5
-     - +99.6
-     - +143.6
+     - +5.1
+     - +95.9
+     - +143.1
      - +27.9
-     - +16.2
+     - +17.0
      - +10.0
    * - Lane, coalesce
      - +23.9
@@ -1405,22 +1412,20 @@ nothing changed. The figures below are release 1.3's, from the sign-off, in ps:
      - +16.9
      - +9.7
    * - Top, coalesce
-     - +22.3
-     - +129.8
-     - +168.1
-     - +22.7
-     - +12.8
-     - +6.8
+     - +10.8
+     - +106.2
+     - +148.5
+     - +32.2
+     - +19.9
+     - +11.2
 
-Slacks are in ps and come from ``func``. In ``shift`` hold is the same, and
-setup has at least 0.59 ns to spare at the 10 ns shift clock. The base
-testbench passes all twelve runs at both levels with 100% line and branch
-coverage. The mutant check catches 28 of 30 mutants in the lane and 26 of 30
-at the top. Of the seven that survive, three fail our own counter wrap and
-clock gate runs, which the sign-off's bench cannot hold, and four stay
-unproven (r12). Compared with the memories at their pins, three of them
-differ there, and with the lane's memories as behavioural models the intake
-mutant's proof ended undecided (r15).
+Base and coalesce stand for the shipped revisions ``saturate`` and
+``coalesce_saturate``. Slacks are in ps and come from ``func``. In ``shift``
+hold is the same, and setup has at least 0.45 ns to spare at the 10 ns shift
+clock. The testbench passes all twelve runs at both levels with 100% line
+and branch coverage. The mutant check catches 29 of 30 mutants in the lanes
+and 27 of 30 at the new tops (20 of 20 in control logic); no run yet catches
+the three survivors at the tops (r23).
 
 RTL freeze
 ~~~~~~~~~~

@@ -63,4 +63,10 @@ r22    lane    sign-off pass  +47.2      0          +8.3      n/a      0        
 r22    top     sign-off pass  +19.5      0          +10.0     n/a      0         41,791 5,661.3    ``f47c2ab``, 1.2 again
 r22    lane    sign-off pass  +23.9      0          +9.7      n/a      0         38,589 5,581.3    ``f47c2ab``, 1.2 coalesce
 r22    top     sign-off pass  +44.9      0          +6.8      n/a      0         44,182 5,840.4    ``f47c2ab``, 1.2 coalesce
+r23    top     sign-off fail  -1.0       -1.8       +10.0     n/a      0         43,473 5,899.8    ``e0a86d5``, saturate
+r23    top     sign-off fail  +10.8      0          +11.2     n/a      0         43,138 5,755.7    ``e0a86d5``, slew 168.6 ps
+r23    lane    sign-off pass  +48.1      0          +7.6      n/a      0         37,512 5,489.6    ``92f6615``, release 1.4
+r23    top     sign-off pass  +5.1       0          +10.0     n/a      0         43,473 5,899.8    ``92f6615``, release 1.4
+r23    lane    sign-off pass  +23.9      0          +9.7      n/a      0         38,589 5,581.3    ``92f6615``, 1.4 coalesce
+r23    top     sign-off pass  +10.8      0          +11.2     n/a      0         43,138 5,755.7    ``92f6615``, 1.4 coalesce
 ====== ======= ============== ========== ========== ========= ======== ========= ====== ========== ========================

@@ -94,32 +94,32 @@ sge_top_coalesce,wire_length_um,645347
 sge_top_coalesce_saturate,bench_first_beat_latency_cycles,16
 sge_top_coalesce_saturate,bench_in_beats_per_kcycle,1000
 sge_top_coalesce_saturate,bench_out_beats_per_kcycle,1000
-sge_top_coalesce_saturate,cell_area_um2,5840.44
+sge_top_coalesce_saturate,cell_area_um2,5755.66
 sge_top_coalesce_saturate,core_area_um2,112484
 sge_top_coalesce_saturate,die_area_um2,113915
-sge_top_coalesce_saturate,excepted_endpoints,1592
+sge_top_coalesce_saturate,excepted_endpoints,1624
 sge_top_coalesce_saturate,exceptions,19
-sge_top_coalesce_saturate,hold_slack_ns,0.006841
+sge_top_coalesce_saturate,hold_slack_ns,0.011178
 sge_top_coalesce_saturate,max_delays_ns,10.943
 sge_top_coalesce_saturate,period_ns,0.943
-sge_top_coalesce_saturate,power_mw,230.629
-sge_top_coalesce_saturate,setup_slack_ns,0.022301
-sge_top_coalesce_saturate,synth_cells,24700
-sge_top_coalesce_saturate,timed_endpoints,31157
-sge_top_coalesce_saturate,wire_length_um,645551
+sge_top_coalesce_saturate,power_mw,230.792
+sge_top_coalesce_saturate,setup_slack_ns,0.010799
+sge_top_coalesce_saturate,synth_cells,25294
+sge_top_coalesce_saturate,timed_endpoints,31233
+sge_top_coalesce_saturate,wire_length_um,638859
 sge_top_saturate,bench_first_beat_latency_cycles,16
 sge_top_saturate,bench_in_beats_per_kcycle,1000
 sge_top_saturate,bench_out_beats_per_kcycle,1000
-sge_top_saturate,cell_area_um2,5661.28
+sge_top_saturate,cell_area_um2,5899.77
 sge_top_saturate,core_area_um2,112484
 sge_top_saturate,die_area_um2,113915
-sge_top_saturate,excepted_endpoints,1586
+sge_top_saturate,excepted_endpoints,1626
 sge_top_saturate,exceptions,19
-sge_top_saturate,hold_slack_ns,0.010039
+sge_top_saturate,hold_slack_ns,0.00996
 sge_top_saturate,max_delays_ns,10.943
 sge_top_saturate,period_ns,0.943
-sge_top_saturate,power_mw,231.965
-sge_top_saturate,setup_slack_ns,0.019478
-sge_top_saturate,synth_cells,24634
-sge_top_saturate,timed_endpoints,31154
-sge_top_saturate,wire_length_um,635147
+sge_top_saturate,power_mw,232.041
+sge_top_saturate,setup_slack_ns,0.005136
+sge_top_saturate,synth_cells,25209
+sge_top_saturate,timed_endpoints,31234
+sge_top_saturate,wire_length_um,646458
