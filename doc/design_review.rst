@@ -168,7 +168,9 @@ as in the plan's section Verification.
        dropped segments included, and a column that has sent nothing while
        disabled joins at a batch that the Interface specification's section
        Control changes names.
-     - Bench runs mask, change_hold, change_late, change_example and change_join
+     - Bench runs mask, change_hold, change_late, change_example,
+       change_join, change_busy_port, change_disable_mid, change_keep_late,
+       change_join_window, change_keep_ahead and change_disabled_restart
    * - S3
      - High
      - An APB reset in mid-stripe. The segment port closes, the lanes without

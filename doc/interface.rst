@@ -104,9 +104,9 @@ only with the ranges still queued (see `Merge rule`_).
 
 Steering and drops. A segment for a disabled lane, or with a ``seg_tdest``
 of ``N_LANES`` or more, is accepted and dropped through its ``seg_tlast``,
-and counts once in ``DROPS``. A disabled column's segment is dropped only
-once the selection has opened or closed its batch, and waits before that
-(see `Control changes`_). Beats are accepted in order at up to one a
+and counts once in ``DROPS``. While a change that enables a disabled column
+is pending, the column's segment is dropped only once the selection has
+opened or closed its batch, and waits before that (see `Control changes`_). Beats are accepted in order at up to one a
 cycle while the lane that the current segment names has room, so a full lane
 holds ``seg_tready`` low for every column.
 
@@ -316,7 +316,8 @@ Control changes
 ``ENABLE`` = 0 closes both input ports: ``seg_tready`` and ``sel_ready`` stay
 low, and queued work still drains to the output. While the engine is
 disabled, a write to ``CTRL`` or ``LANE_MASK`` takes effect as soon as every
-lane has drained, which is at once when the engine is idle.
+lane has drained, which is at once when the engine is idle. The columns that
+it enables then start at the selection's next batch.
 
 While the engine is enabled, a new value of ``ENABLE``, ``RUNFORM`` or
 ``LANE_MASK``, and the defaults after an APB reset, wait as a pending change
@@ -324,63 +325,79 @@ While the engine is enabled, a new value of ``ENABLE``, ``RUNFORM`` or
 old values stay in use until then. While a change is pending:
 
 - the selection port accepts words only while a batch is open on it, or
-  while some enabled lane has accepted a segment of a batch that the
-  selection has not yet closed, so every batch that has begun on either side
-  is completed. Because ``sel_ready`` is registered, one more word can be
-  taken in the cycle in which the change reaches the core,
+  while the segment port has passed on or dropped a segment of a column
+  enabled before or after the change for a batch that the selection has not
+  yet closed, so every batch that has begun on either side is completed.
+  Because ``sel_ready`` is registered, one more word can be taken in the
+  cycle in which the change reaches the core,
 - the segment port passes a new segment on only for a batch that the
   selection has already opened or closed and that its lane has not yet
   finished; a segment that has begun always completes. Because
   ``seg_tready`` is registered and the column is known only with the header
   beat, the beats of a segment that may not pass (its header, and the beat
   after it) are still taken into the port's two-beat input buffer until it
-  is full, and wait there with ``seg_tready`` low. The held segment goes on under the new values once the change
-  applies. When the change disables the engine, it waits until ``ENABLE`` is
-  set again, and ``STATUS.BUSY`` stays set meanwhile.
+  is full, and wait there with ``seg_tready`` low. The held segment goes on
+  under the new values once the change applies. When the change disables the
+  engine, it waits until ``ENABLE`` is set again, and ``STATUS.BUSY`` stays
+  set meanwhile.
 
 The boundary is reached when no batch is open on the selection side, every
-lane that is enabled before or after the change has received the last
-segment of every batch the selection has closed, and every lane has drained.
-Then the new values apply at once and the ports reopen under them. A change
-that leaves the engine disabled waits only for the lanes enabled before it.
-A change that would apply the values already in use clears without effect.
+column that is enabled before or after the change has sent the last segment
+of every batch that the selection has closed and no segment of a later one,
+and every lane has drained. The new values then apply and the ports reopen
+under them. No segment begins in the two cycles in which the change is
+decided and applied, so every segment is passed on or dropped under one set
+of values. A change that leaves the engine disabled waits only for the
+columns enabled before it. A change that would apply the values already in
+use clears without effect.
 
 Every column counts its own batches, enabled or not. A segment with the
 last flag moves its column to the next batch, whether the segment goes to
 its lane or is dropped, and the column's next segment belongs to that batch.
-A segment of a disabled column waits in the input buffer, with
+A segment of a disabled column is dropped at once, unless a change that
+enables the column is pending. Then it waits in the input buffer, with
 ``seg_tready`` low, until the selection has opened or closed its batch, and
-is then dropped, unless a change that enables the column applies first.
+is dropped, unless the change applies first.
 
-A column that has sent no segment since it was disabled is placed by the
-engine. Whenever the engine is idle at a boundary, such a column stands at
-the next batch that the selection will open. A write reaches the core, and
-``STATUS.PENDING`` reads 1, three ``clk`` cycles after the ``pclk`` edge that
-completes it. When a change that enables such a column reaches the core, the
-column joins at the oldest batch that the selection has not closed, or whose
-last segment some enabled column has not yet sent (a segment counts as sent
-once the port has taken its header). Its sender must send that batch and
-every later one. The segments of batches that began before the change
-applies are dropped, and the change applies only after the column has sent
-them.
+When a column is disabled, its sender either keeps sending every batch or
+stops until a change enables the column again. A column that has sent a
+segment since it was disabled keeps its own count, and its sender must send
+every later batch. If it has sent segments of batches that the selection has
+not yet opened, a change that enables it on the enabled engine waits until
+the selection has closed them, and the selection port takes their words
+meanwhile.
 
-A column that has sent a segment while disabled keeps its own count, and
-its sender must send every later batch. A sender that goes on sending after
-its column has been disabled must send the column's first segment after the
-change before the engine is next idle at a boundary, and before a change
-that enables the column again reaches the core. Otherwise the engine places
-the column as one that has sent nothing, and its late segments go to later
-batches.
+A column that has sent no segment since it was disabled joins the batches
+when a change that enables it reaches the core. A write reaches the core,
+and sets ``STATUS.PENDING``, in the third ``clk`` cycle after the one in
+which the ``pclk`` edge that completes it falls. The column joins at the
+oldest batch that the selection has not closed, or whose last segment some
+enabled column has not yet sent, counting the selection words and segment
+headers that the ports took before that cycle (a segment counts as sent once
+the port has taken its header). Its sender must send that batch and every
+later one, and the port must not take the first of these headers before the
+change has reached the core. The segments of batches that began before the
+change applies are dropped, and the change applies only after the column has
+sent them.
+
+The crossing from ``pclk`` takes one ``clk`` cycle more when the ``pclk``
+edge falls too close to the next ``clk`` edge for the synchronizer. A word
+or header taken in the third cycle can therefore count on either side of
+the join, and the column then joins at that batch or the next. To know the
+join batch for certain, the senders must not close a batch on the
+selection port, nor send an enabled column's last segment of a batch, in
+that cycle, and the joining column's first header must wait for the fourth.
 
 For example, with ``LANE_MASK`` = 0x01 and column 1 silent, the predicate
 engine may already have sent batch 1's ranges to lane 0, with column 0's
 batch-1 segment still to come, when software writes 0x03. Column 1 joins at
 batch 1. The mask stays 0x01 until lane 0 has finished batch 1 and column 1
 has sent its batch-1 segment, which is dropped and counted in ``DROPS``.
-Batch 2 then begins on both lanes. Had column 1 sent its batch-0 and
-batch-1 segments while disabled, they would have been dropped in the same
-way, and a batch-2 segment sent before the change applies would wait for
-it.
+Batch 2 then begins on both lanes, and a batch-2 segment of column 1 that
+arrives before the change applies waits for it. Had column 1 kept sending
+after it was disabled, its batch-0 and batch-1 segments would have been
+dropped as they arrived, and it would join with its own count, which the
+change waits for in the same way.
 
 Stripe rule
 -----------

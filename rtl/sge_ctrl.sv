@@ -1,8 +1,9 @@
 // Control changes and status in the clk domain.
 // The values requested through the registers are applied only at a batch boundary common to
 // both input streams: no batch open on the selection side, every lane enabled before or after
-// the change level with the selection's closed batches, every queue and lane empty. Until then the change is pending and
-// the input ports are gated so that every batch begun on either side completes.
+// the change level with the selection's closed batches, every queue and lane empty. Until then
+// the change is pending and the input ports are gated so that every batch begun on either side
+// completes. While the engine is disabled a change waits for the queues and lanes alone.
 module sge_ctrl
   import sge_pkg::*;
 #(
@@ -21,7 +22,7 @@ module sge_ctrl
   output logic                              enable_next,
   output logic                              pending,
   output logic                              realign,
-  output logic                              boundary,
+  output logic                              hold_headers,
   output logic                              lane_ahead,
 
   input  logic [N_LANES-1:0][BATCH_BITS-1:0] lane_batches,
@@ -71,8 +72,8 @@ module sge_ctrl
   // Boundary
   // A lane that has taken a segment of a batch the selection has not closed is not at the
   // boundary, even when its own queues look empty. A column that the change enables must be
-  // level too, unless the change leaves the engine disabled, when the columns of the new mask
-  // are set level as it applies. Idle flags, credits and batch counts reach this point through
+  // level too, unless the engine is or stays disabled, when the columns of the new mask are set
+  // level as it applies. Idle flags, credits and batch counts reach this point through
   // registers of different depths, so the boundary must hold for SETTLE_CYCLES in a row before
   // the change applies.
   localparam int SETTLE_CYCLES = 4;
@@ -80,8 +81,9 @@ module sge_ctrl
   logic [N_LANES-1:0]               level_lanes;
   logic [$clog2(SETTLE_CYCLES)-1:0] settle;
   logic                             apply;
+  logic                             boundary;
 
-  assign level_lanes = lane_mask | (requested_enable ? requested_mask : '0);
+  assign level_lanes = enable ? lane_mask | (requested_enable ? requested_mask : '0) : '0;
   assign pending = enable != requested_enable || runform != requested_runform || lane_mask != requested_mask;
   assign boundary = !selection_open && selection_idle && segment_boundary
                     && (&lanes_idle) && (&segment_credits_home) && (&range_credits_home)
@@ -117,11 +119,17 @@ module sge_ctrl
   assign realign = apply;
   assign enable_next = apply ? requested_enable : enable;
 
+  // The segment input starts no segment from the cycle that decides to apply until the change
+  // has applied.
+  assign hold_headers = settle == $bits(settle)'(SETTLE_CYCLES - 1) || apply;
+
+  // A column that the change enables may have sent segments ahead of the selection while it was
+  // disabled, so the selection must be let on to them as for an enabled lane.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_ahead <= 1'b0;
     end else begin
-      lane_ahead <= (lane_beyond & lane_mask) != '0;
+      lane_ahead <= (lane_beyond & level_lanes) != '0;
     end
   end
 

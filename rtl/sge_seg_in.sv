@@ -3,8 +3,9 @@
 // steered into the spine registers once its lane has a header or payload credit. A segment for
 // a disabled lane or an unknown column is read through its seg_tlast and counted as a drop.
 // Every column keeps its place in the batches by its own last flags, dropped segments included.
-// A header of a disabled column, and while a control change is pending any header, waits until
-// the selection stream has opened or closed its column's batch.
+// While a control change is pending, a header waits until the selection stream has opened or
+// closed its column's batch. A disabled column's header waits so only while a change that
+// enables the column is pending, and is dropped at once otherwise.
 module sge_seg_in
   import sge_pkg::*;
 #(
@@ -30,10 +31,11 @@ module sge_seg_in
   input  logic                               enable,
   input  logic                               enable_next,
   input  logic [N_LANES-1:0]                 lane_mask,
+  input  logic                               requested_enable,
   input  logic [N_LANES-1:0]                 requested_mask,
   input  logic                               pending,
   input  logic                               realign,
-  input  logic                               boundary,
+  input  logic                               hold_headers,
   input  logic [BATCH_BITS-1:0]              selection_batches,
   input  logic                               selection_open,
 
@@ -161,6 +163,12 @@ module sge_seg_in
   logic [DEST_CODES-1:0]                       header_credit_by_dest;
   logic [DEST_CODES-1:0]                       payload_credit_by_dest;
   logic [DEST_CODES-1:0]                       batch_open_by_dest;
+  logic [DEST_CODES-1:0]                       joining_by_dest;
+  logic [DEST_CODES-1:0]                       joined_by_dest;
+  logic [N_LANES-1:0]                          joining;
+  logic [N_LANES-1:0]                          joined;
+
+  assign joining = requested_enable ? requested_mask & ~lane_mask : '0;
 
   always_comb begin
     logic [BATCH_BITS-1:0] difference;
@@ -168,9 +176,13 @@ module sge_seg_in
     header_credit_by_dest = '0;
     payload_credit_by_dest = '0;
     batch_open_by_dest = '1;
+    joining_by_dest = '0;
+    joined_by_dest = '0;
     for (int lane = 0; lane < N_LANES; lane++) begin
       difference = lane_batches[lane] - selection_batches_seen;
       mask_by_dest[lane] = lane_mask[lane];
+      joining_by_dest[lane] = joining[lane];
+      joined_by_dest[lane] = joined[lane];
       header_credit_by_dest[lane] = header_credits[lane] != '0;
       payload_credit_by_dest[lane] = payload_credits[lane] != '0;
       batch_open_by_dest[lane] = difference[BATCH_BITS-1] || (difference == '0 && selection_open_seen);
@@ -189,14 +201,16 @@ module sge_seg_in
 
   assign header_drop = !mask_by_dest[head_dest];
   // A header beat with seg_tlast ends its segment in the lane through a payload marker, so it
-  // needs a payload credit as well. A disabled column's header is dropped only once the
-  // selection has opened or closed its batch, so that a change that enables the column can
-  // still take it; an unknown column's header reads as open.
-  assign header_go = header_drop ? batch_open_by_dest[head_dest]
+  // needs a payload credit as well. A header of a column that a pending change enables waits
+  // for the column's join, and then for its batch to open, so that the change can still take
+  // it. No header starts in the cycle that decides to apply a change, nor in the cycle that
+  // applies it, because the segment must begin and end under the same values.
+  assign header_go = header_drop ? (!joining_by_dest[head_dest]
+                                    || (joined_by_dest[head_dest] && batch_open_by_dest[head_dest]))
                                  : (header_credit_by_dest[head_dest] && (!head_last || payload_credit_by_dest[head_dest])
                                     && (!pending || batch_open_by_dest[head_dest]));
   assign payload_go = segment_drop || payload_credit_by_dest[segment_lane];
-  assign steer = enable && head_valid && (in_segment ? payload_go : header_go);
+  assign steer = enable && head_valid && (in_segment ? payload_go : header_go && !hold_headers);
   assign steer_drop = in_segment ? segment_drop : header_drop;
   assign steer_lane = in_segment ? segment_lane : head_dest;
 
@@ -314,40 +328,90 @@ module sge_seg_in
   // dropped. The counts are compared with the selection's modulo their width, which the queue
   // depths keep far from wrapping.
   //
-  // A disabled column that has sent nothing since it was disabled (neither placed nor joined)
-  // stands at the selection's next batch whenever the engine is idle at a boundary. When a
-  // change that enables such a column reaches the core, the column joins at the oldest batch
-  // that the selection has not closed or that an enabled column has not sent in full, and its
-  // own last flags count from there. A change applies only once every column enabled before
-  // or after it is level with the selection, so the counts of the columns that it enables are
-  // already the selection's, and are set to it once more for safety.
-  logic [N_LANES-1:0]    placed;
-  logic [N_LANES-1:0]    joined;
-  logic [N_LANES-1:0]    join_now;
-  logic [N_LANES-1:0]    relevel;
-  logic [BATCH_BITS-1:0] join_batch;
-  logic [BATCH_BITS-1:0] join_batch_next;
+  // A column that has sent nothing since it was disabled joins when a change that enables it
+  // reaches the core: its count is set to the oldest batch that the selection has not closed
+  // or that an enabled column has not sent in full. The join is made three cycles after the
+  // request arrives, from the selection's count and the columns' counts as they stood when it
+  // arrived, headers still in the input buffer included, so that it reads the ports exactly as
+  // they were. A change applies only once every column enabled before or after it is level with
+  // the selection, so the counts of the columns that it enables are already the selection's,
+  // and are set to it once more for safety.
+  localparam int JOIN_CYCLES = 3;
 
-  // The oldest batch not yet in full, as an offset from the selection's count: the least of
-  // the enabled columns' offsets that are negative, taken in a tree of pairs.
+  logic [N_LANES-1:0]    placed;
+  logic [N_LANES-1:0]    joining_delayed [JOIN_CYCLES];
+  logic [N_LANES-1:0]    sent_delayed [JOIN_CYCLES];
+  logic [N_LANES-1:0]    join_now;
+  logic [BATCH_BITS-1:0] join_batch;
+
+  // Headers in the input buffer
+  // The head beat is a header outside a segment, and the beat behind it is a header when the
+  // head ends its segment.
+  logic                 second_header;
+  logic [LANE_BITS-1:0] second_dest;
+  logic                 second_batch_last;
+  logic [N_LANES-1:0]   header_buffered;
+  logic [N_LANES-1:0]   head_batch_end;
+  logic [N_LANES-1:0]   second_batch_end;
+
+  assign second_header = buffer_count == 2'd2 && head_last;
+  assign second_dest = buffer_dest[!read_pointer];
+  assign second_batch_last = buffer_data[!read_pointer][HDR_BATCH_LAST_BIT];
+
+  always_comb begin
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      head_batch_end[lane] = head_valid && !in_segment && head_dest == LANE_BITS'(lane) && head_batch_last;
+      second_batch_end[lane] = second_header && second_dest == LANE_BITS'(lane) && second_batch_last;
+      header_buffered[lane] = (head_valid && !in_segment && head_dest == LANE_BITS'(lane))
+                              || (second_header && second_dest == LANE_BITS'(lane));
+    end
+  end
+
+  // Counts as the port has taken them
+  logic [N_LANES-1:0][BATCH_BITS-1:0] batches_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      batches_taken <= '0;
+    end else begin
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        batches_taken[lane] <= lane_batches[lane] + BATCH_BITS'(head_batch_end[lane]) + BATCH_BITS'(second_batch_end[lane]);
+      end
+    end
+  end
+
+  // Join batch
+  // The least of the enabled columns' offsets from the selection's count that are negative,
+  // taken in a tree of pairs behind a register.
   localparam int TREE_WIDTH = 8;
 
   logic [BATCH_BITS-1:0] offset_leaf [TREE_WIDTH];
   logic [BATCH_BITS-1:0] offset_pair [TREE_WIDTH / 2];
   logic [BATCH_BITS-1:0] offset_quad [TREE_WIDTH / 4];
   logic [BATCH_BITS-1:0] offset_least;
+  logic [BATCH_BITS-1:0] offset_least_kept;
+  logic [BATCH_BITS-1:0] join_base [2];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     logic [BATCH_BITS-1:0] offset;
-    for (int leaf = 0; leaf < TREE_WIDTH; leaf++) begin
-      offset_leaf[leaf] = '0;
-      if (leaf < N_LANES) begin
-        offset = lane_batches[leaf] - selection_batches_seen;
-        if (lane_mask[leaf] && offset[BATCH_BITS-1]) begin
-          offset_leaf[leaf] = offset;
+    if (!rst_n) begin
+      for (int leaf = 0; leaf < TREE_WIDTH; leaf++) begin
+        offset_leaf[leaf] <= '0;
+      end
+    end else begin
+      for (int leaf = 0; leaf < TREE_WIDTH; leaf++) begin
+        offset_leaf[leaf] <= '0;
+        if (leaf < N_LANES) begin
+          offset = batches_taken[leaf] - selection_batches_seen;
+          if (lane_mask[leaf] && offset[BATCH_BITS-1]) begin
+            offset_leaf[leaf] <= offset;
+          end
         end
       end
     end
+  end
+
+  always_comb begin
     for (int pair = 0; pair < TREE_WIDTH / 2; pair++) begin
       offset_pair[pair] = $signed(offset_leaf[2 * pair]) < $signed(offset_leaf[2 * pair + 1])
                           ? offset_leaf[2 * pair] : offset_leaf[2 * pair + 1];
@@ -357,23 +421,42 @@ module sge_seg_in
                           ? offset_pair[2 * quad] : offset_pair[2 * quad + 1];
     end
     offset_least = $signed(offset_quad[0]) < $signed(offset_quad[1]) ? offset_quad[0] : offset_quad[1];
-    join_batch_next = selection_batches_seen + offset_least;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      join_batch <= '0;
+      offset_least_kept <= '0;
+      join_base[0] <= '0;
+      join_base[1] <= '0;
     end else begin
-      join_batch <= join_batch_next;
+      offset_least_kept <= offset_least;
+      join_base[0] <= selection_batches_seen;
+      join_base[1] <= join_base[0];
     end
   end
 
-  always_comb begin
-    for (int lane = 0; lane < N_LANES; lane++) begin
-      join_now[lane] = requested_mask[lane] && !lane_mask[lane] && !placed[lane] && !joined[lane];
-      relevel[lane] = boundary && !requested_mask[lane] && !lane_mask[lane] && !placed[lane] && !joined[lane];
+  assign join_batch = join_base[1] + offset_least_kept;
+
+  // Join timing
+  // A joining column's headers wait until the join, so nothing it sends after the request
+  // arrives can set placed before the join reads it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < JOIN_CYCLES; stage++) begin
+        joining_delayed[stage] <= '0;
+        sent_delayed[stage] <= '0;
+      end
+    end else begin
+      joining_delayed[0] <= joining;
+      sent_delayed[0] <= placed | header_buffered;
+      for (int stage = 1; stage < JOIN_CYCLES; stage++) begin
+        joining_delayed[stage] <= joining_delayed[stage - 1] & joining;
+        sent_delayed[stage] <= sent_delayed[stage - 1];
+      end
     end
   end
+
+  assign join_now = joining & joining_delayed[JOIN_CYCLES - 1] & ~joined;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -393,20 +476,19 @@ module sge_seg_in
           end else begin
             lane_started[lane] <= 1'b1;
           end
-        end else if (join_now[lane]) begin
+        end else if (join_now[lane] && !sent_delayed[JOIN_CYCLES - 1][lane]) begin
           lane_batches[lane] <= join_batch;
-        end else if (relevel[lane]) begin
-          lane_batches[lane] <= selection_batches_seen;
+          lane_started[lane] <= 1'b0;
         end
 
-        // Placed: the column has sent a segment while disabled. Joined: a change that enables
-        // it has placed it, which a withdrawn request undoes.
+        // Placed: the column has sent a segment since it was disabled. Joined: the join has
+        // been made for a pending change that enables it, which a withdrawn request undoes.
         if (realign && lane_mask[lane] && !requested_mask[lane]) begin
           placed[lane] <= 1'b0;
         end else if (header_counted[lane] && !lane_mask[lane]) begin
           placed[lane] <= 1'b1;
         end
-        if (realign || !requested_mask[lane]) begin
+        if (realign || !joining[lane]) begin
           joined[lane] <= 1'b0;
         end else if (join_now[lane]) begin
           joined[lane] <= 1'b1;

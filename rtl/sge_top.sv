@@ -106,7 +106,7 @@ module sge_top
   logic                                enable_next;
   logic                                pending;
   logic                                realign;
-  logic                                boundary;
+  logic                                hold_headers;
   logic                                lane_ahead;
   logic                                requested_enable;
   logic                                requested_runform;
@@ -150,10 +150,11 @@ module sge_top
     .enable              (enable),
     .enable_next         (enable_next),
     .lane_mask           (lane_mask),
+    .requested_enable    (requested_enable),
     .requested_mask      (requested_mask),
     .pending             (pending),
     .realign             (realign),
-    .boundary            (boundary),
+    .hold_headers        (hold_headers),
     .selection_batches   (selection_batches),
     .selection_open      (selection_open),
     .lane_batches        (lane_batches),
@@ -229,7 +230,7 @@ module sge_top
     .enable_next          (enable_next),
     .pending              (pending),
     .realign              (realign),
-    .boundary             (boundary),
+    .hold_headers         (hold_headers),
     .lane_ahead           (lane_ahead),
     .lane_batches         (lane_batches),
     .lane_started         (lane_started),
