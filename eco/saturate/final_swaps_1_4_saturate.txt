@@ -1,3 +1,6 @@
+# Release 1.4's list, out of the build. It runs at commit 92f6615, where it is
+# flow/sge_top/final_swaps_saturate.txt.
+#
 # Routed cells of the saturate top that take the LVT flavour of their footprint.
 # The sign-off of commit e0a86d5 found the selection input's paths from
 # sel_data[30] and sel_data[5] 1.0 and 0.8 ps short of setup at SS, and flat
