@@ -10,6 +10,21 @@ views of each revision after ``make signoff`` has passed.
 Releases
 --------
 
+Release 1.5 takes the place of release 1.4 with the same outline, pins, pin
+order, supply pins, clocks and port budgets, held by the top's frozen check
+against release 1.0's floorplan. The lanes are release 1.3's, file for file,
+and the top of each revision is laid out anew, so its GDS, netlist, SPEF, LEF
+obstructions and Liberty views are new. ``REVISION`` reads as in releases 1.3
+and 1.4, so a host cannot tell the three apart by the register. What changes
+for a host is again the rule of the Interface specification's section
+Control changes. A disabled column's segment is dropped at once unless a
+change that enables the column is pending, so it never holds the segment
+port. A column whose sender keeps sending after the disable keeps its own
+batch count. A column that has sent nothing since it was disabled joins at a
+batch read from the ports' state before the write reached the core, and the
+section gives the one cycle in which the clock crossing leaves that state
+uncertain.
+
 Release 1.4 takes the place of release 1.3 with the same outline, pins, pin
 order, supply pins, clocks and port budgets, held by the top's frozen check
 against release 1.0's floorplan. The lanes are release 1.3's, file for file.

@@ -1376,8 +1376,10 @@ tops of both shipped revisions are laid out anew and the lanes stay release
 with every own check and wrote the hand-off of both, after five earlier
 clones had stopped on faults of the make, on one setup path and one slew
 limit at the new tops and on one input path in flat timing, each mended by
-its own commit (r23). The figures below are release 1.4's, from the
-sign-off, in ps:
+its own commit (r23). Release 1.5 mends control changes again in the top's
+RTL, and a fresh clone of its commit signed off both revisions at both
+levels in the same way, with every own check and the hand-off (r24). The
+figures below are release 1.5's, from the sign-off, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1398,12 +1400,12 @@ sign-off, in ps:
      - +17.2
      - +7.6
    * - Top, base
-     - +5.1
-     - +95.9
-     - +143.1
+     - +32.9
+     - +121.3
+     - +161.0
      - +27.9
-     - +17.0
-     - +10.0
+     - +13.9
+     - +4.0
    * - Lane, coalesce
      - +23.9
      - +139.9
@@ -1412,20 +1414,20 @@ sign-off, in ps:
      - +16.9
      - +9.7
    * - Top, coalesce
-     - +10.8
-     - +106.2
-     - +148.5
-     - +32.2
-     - +19.9
-     - +11.2
+     - +27.1
+     - +110.4
+     - +150.0
+     - +32.1
+     - +20.2
+     - +10.7
 
 Base and coalesce stand for the shipped revisions ``saturate`` and
 ``coalesce_saturate``. Slacks are in ps and come from ``func``. In ``shift``
-hold is the same, and setup has at least 0.45 ns to spare at the 10 ns shift
+hold is the same, and setup has at least 0.66 ns to spare at the 10 ns shift
 clock. The testbench passes all twelve runs at both levels with 100% line
 and branch coverage. The mutant check catches 29 of 30 mutants in the lanes
-and 27 of 30 at the new tops (20 of 20 in control logic); no run yet catches
-the three survivors at the tops (r23).
+and 28 of 30 at the new tops (20 of 20 in control logic); no run yet catches
+the two survivors at the tops (r24).
 
 RTL freeze
 ~~~~~~~~~~

@@ -69,4 +69,11 @@ r23    lane    sign-off pass  +48.1      0          +7.6      n/a      0        
 r23    top     sign-off pass  +5.1       0          +10.0     n/a      0         43,473 5,899.8    ``92f6615``, release 1.4
 r23    lane    sign-off pass  +23.9      0          +9.7      n/a      0         38,589 5,581.3    ``92f6615``, 1.4 coalesce
 r23    top     sign-off pass  +10.8      0          +11.2     n/a      0         43,138 5,755.7    ``92f6615``, 1.4 coalesce
+r24    top     timing only    +32.9      0          +4.0      n/a      not run   44,613 5,945.3    working build, saturate
+r24    top     timing fail    +27.1      0          +10.7     n/a      not run   44,370 5,929.1    working build, slew 151.9 ps
+r24    top     timing only    +27.1      0          +10.7     n/a      not run   44,370 5,929.1    working build, one swap
+r24    lane    sign-off pass  +48.1      0          +7.6      n/a      0         37,512 5,489.6    ``4784df2``, release 1.5
+r24    top     sign-off pass  +32.9      0          +4.0      n/a      0         44,613 5,945.3    ``4784df2``, release 1.5
+r24    lane    sign-off pass  +23.9      0          +9.7      n/a      0         38,589 5,581.3    ``4784df2``, 1.5 coalesce
+r24    top     sign-off pass  +27.1      0          +10.7     n/a      0         44,370 5,929.1    ``4784df2``, 1.5 coalesce
 ====== ======= ============== ========== ========== ========= ======== ========= ====== ========== ========================
