@@ -374,8 +374,10 @@ which the ``pclk`` edge that completes it falls. The column joins at the
 oldest batch that the selection has not closed, or whose last segment some
 enabled column has not yet sent, counting the selection words and segment
 headers that the ports took before that cycle (a segment counts as sent once
-the port has taken its header). Its sender must send that batch and every
-later one, and the port must not take the first of these headers before the
+the port has taken its header). The engine makes the join three cycles
+after the change reaches the core, and the column's headers wait in the
+input buffer until then. Its sender must send that batch and every later
+one, and the port must not take the first of these headers before the
 change has reached the core. The segments of batches that began before the
 change applies are dropped, and the change applies only after the column has
 sent them.
