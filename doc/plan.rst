@@ -1378,7 +1378,8 @@ clones had stopped on faults of the make, on one setup path and one slew
 limit at the new tops and on one input path in flat timing, each mended by
 its own commit (r23). Release 1.5 mends control changes again in the top's
 RTL, and a fresh clone of its commit signed off both revisions at both
-levels in the same way, with every own check and the hand-off (r24). The
+levels in the same way, with every own check and the hand-off, and
+``signoff run --release`` passed at all four levels (r24). The
 figures below are release 1.5's, from the sign-off, in ps:
 
 .. list-table::

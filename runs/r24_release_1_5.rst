@@ -108,12 +108,16 @@ The make's runs, with ``--record``::
     SIGNOFF PASS sge_lane_coalesce_saturate: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS sge_top_coalesce_saturate: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-``signoff run NAME.toml --release -j 4`` in the same clone::
+``signoff run NAME.toml --release -j 4`` in the same clone, each into a
+folder of its own::
 
     SIGNOFF PASS sge_lane_saturate: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sge_lane_coalesce_saturate: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sge_top_saturate: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS sge_top_coalesce_saturate: 31 passed; not applicable: antenna, rebuilt, faults
 
-It ran from 12:18 to 12:52, beside the make. The other three levels' release
-runs had not finished when this record was written.
+The lanes' ran from 12:18 to 12:52 and from 12:54 to 13:39, beside the make,
+and the tops' side by side from 13:16 to 14:29 and 14:40.
 
 Own checks, both revisions: four-state reset (0 unknown), scan shift of the
 lane and top chains, flat timing at SS and FF, the floorplan checker on the
