@@ -10,6 +10,17 @@ views of each revision after ``make signoff`` has passed.
 Releases
 --------
 
+Release 1.6 takes the place of release 1.5 with the same outline, pins, pin
+order, supply pins, clocks and port budgets, held by the top's frozen check
+against release 1.0's floorplan. The lanes are release 1.3's, file for file,
+and the top of each revision is laid out anew. ``REVISION`` reads as in
+releases 1.3 to 1.5. What changes for a host is that a column whose sender
+keeps sending after the disable keeps its own batch count also while the
+engine is disabled. A change enables such a column only once it is level
+with the selection, and until then the column's enable stays pending while
+the rest of the change applies, so ``ENABLE`` = 1 still enables the engine
+at once. A change that sets ``ENABLE`` to 0 enables no column.
+
 Release 1.5 takes the place of release 1.4 with the same outline, pins, pin
 order, supply pins, clocks and port budgets, held by the top's frozen check
 against release 1.0's floorplan. The lanes are release 1.3's, file for file,

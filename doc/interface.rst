@@ -281,7 +281,8 @@ Bit   Name       Meaning
 ===== ========== ==========================================================
 0     ENABLED    ENABLE as the core applies it
 1     RUNFORM    RUNFORM as the core applies it
-2     PENDING    A control change waits for a batch boundary
+2     PENDING    A control change, or a column's enable in it, waits
+                 (see `Control changes`_)
 3     BUSY       Some lane or queue holds work
 4     STALL      Set after 64 cycles in which ranges wait on a full lane
                  that holds no segment and no beat moves; cleared when a
@@ -316,8 +317,10 @@ Control changes
 ``ENABLE`` = 0 closes both input ports: ``seg_tready`` and ``sel_ready`` stay
 low, and queued work still drains to the output. While the engine is
 disabled, a write to ``CTRL`` or ``LANE_MASK`` takes effect as soon as every
-lane has drained, which is at once when the engine is idle. The columns that
-it enables then start at the selection's next batch.
+lane has drained, which is at once when the engine is idle. A column that it
+enables and that has sent no segment since it was disabled then starts at the
+selection's next batch. A column that has kept sending is enabled later, as
+described below.
 
 While the engine is enabled, a new value of ``ENABLE``, ``RUNFORM`` or
 ``LANE_MASK``, and the defaults after an APB reset, wait as a pending change
@@ -347,9 +350,9 @@ of every batch that the selection has closed and no segment of a later one,
 and every lane has drained. The new values then apply and the ports reopen
 under them. No segment begins in the two cycles in which the change is
 decided and applied, so every segment is passed on or dropped under one set
-of values. A change that leaves the engine disabled waits only for the
-columns enabled before it. A change that would apply the values already in
-use clears without effect.
+of values. A change that sets ``ENABLE`` to 0, or leaves it 0, waits only for
+the columns enabled before it. A change that would apply the values already
+in use clears without effect.
 
 Every column counts its own batches, enabled or not. A segment with the
 last flag moves its column to the next batch, whether the segment goes to
@@ -357,18 +360,29 @@ its lane or is dropped, and the column's next segment belongs to that batch.
 A segment of a disabled column is dropped at once, unless a change that
 enables the column is pending. Then it waits in the input buffer, with
 ``seg_tready`` low, until the selection has opened or closed its batch, and
-is dropped, unless the change applies first.
+is dropped, unless the change applies first. A change that sets ``ENABLE`` to
+0 enables no column, so while it is pending a disabled column's segment is
+dropped at once.
 
 When a column is disabled, its sender either keeps sending every batch or
 stops until a change enables the column again. A column that has sent a
-segment since it was disabled keeps its own count, and its sender must send
-every later batch. If it has sent segments of batches that the selection has
-not yet opened, a change that enables it on the enabled engine waits until
-the selection has closed them, and the selection port takes their words
-meanwhile.
+segment since it was disabled keeps its own count, also while the engine is
+disabled and after it is enabled again, and its sender must send every later
+batch. A change enables such a column only once it is level with the
+selection: it has sent the last segment of every batch that the selection
+has closed, and no segment of a later batch. Until then the column's enable
+stays pending, with ``STATUS.PENDING`` set and the column's bit of
+``STATUS.MASK`` clear, while the rest of the change applies as it would
+without it. A change written while the engine is disabled therefore enables
+the engine at once, and the column's enable waits on the enabled engine as
+any change does. If the column is ahead, the selection port takes the words
+of the batches that it has sent, and these batches go to the enabled lanes
+alone. If it is behind, its segments of the batches that the selection has
+closed are dropped as they arrive.
 
-A column that has sent no segment since it was disabled joins the batches
-when a change that enables it reaches the core. A write reaches the core,
+A column that has sent no segment since it was disabled, and that a change
+on the enabled engine enables, joins the batches when the change reaches the
+core. A write reaches the core,
 and sets ``STATUS.PENDING``, in the third ``clk`` cycle after the one in
 which the ``pclk`` edge that completes it falls. The column joins at the
 oldest batch that the selection has not closed, or whose last segment some
@@ -400,6 +414,17 @@ arrives before the change applies waits for it. Had column 1 kept sending
 after it was disabled, its batch-0 and batch-1 segments would have been
 dropped as they arrived, and it would join with its own count, which the
 change waits for in the same way.
+
+For an example on the disabled engine, take ``LANE_MASK`` = 0x01 with column
+1 sending every batch. The engine is idle after batch 0, and column 1's
+batch-1 segment arrives before any word of batch 1, so it is dropped and
+column 1 stands at batch 2. Software then writes ``CTRL`` = 0x0,
+``LANE_MASK`` = 0x03 and ``CTRL`` = 0x1. The first write applies at once and
+``STATUS`` reads 0x00000100. After the second it reads 0x00000104, because
+column 1 is ahead of the selection, and after the third 0x00000105, with the
+engine enabled under mask 0x01. Batch 1 then runs on lane 0 alone, the mask
+applies once lane 0 has finished it, and column 1's batch-2 segment is the
+first that reaches lane 1.
 
 Stripe rule
 -----------

@@ -27,6 +27,7 @@ module sge_ctrl
 
   input  logic [N_LANES-1:0][BATCH_BITS-1:0] lane_batches,
   input  logic [N_LANES-1:0]                lane_started,
+  input  logic [N_LANES-1:0]                lane_placed,
   input  logic [N_LANES-1:0]                segment_credits_home,
   input  logic                              segment_boundary,
   input  logic                              segment_busy,
@@ -72,10 +73,9 @@ module sge_ctrl
   // Boundary
   // A lane that has taken a segment of a batch the selection has not closed is not at the
   // boundary, even when its own queues look empty. A column that the change enables must be
-  // level too, unless the engine is or stays disabled, when the columns of the new mask are set
-  // level as it applies. Idle flags, credits and batch counts reach this point through
-  // registers of different depths, so the boundary must hold for SETTLE_CYCLES in a row before
-  // the change applies.
+  // level too, unless the engine is or stays disabled. Idle flags, credits and batch counts
+  // reach this point through registers of different depths, so the boundary must hold for
+  // SETTLE_CYCLES in a row before the change applies.
   localparam int SETTLE_CYCLES = 4;
 
   logic [N_LANES-1:0]               level_lanes;
@@ -89,13 +89,25 @@ module sge_ctrl
                     && (&lanes_idle) && (&segment_credits_home) && (&range_credits_home)
                     && ((lane_behind | lane_beyond) & level_lanes) == '0;
 
+  // Held columns
+  // A column that has sent since it was disabled keeps its own count, so a change that enables
+  // it on the disabled engine, or disables the engine, leaves it out until it is level. The
+  // rest of the change applies, and the column's enable stays pending.
+  logic [N_LANES-1:0] held_lanes;
+  logic [N_LANES-1:0] applied_mask;
+  logic               applicable;
+
+  assign held_lanes = requested_mask & ~lane_mask & lane_placed & (lane_behind | lane_beyond);
+  assign applied_mask = requested_mask & ~held_lanes;
+  assign applicable = enable != requested_enable || runform != requested_runform || lane_mask != applied_mask;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settle <= '0;
       apply <= 1'b0;
     end else begin
-      apply <= pending && boundary && settle == $bits(settle)'(SETTLE_CYCLES - 1) && !apply;
-      if (!pending || !boundary || apply) begin
+      apply <= applicable && boundary && settle == $bits(settle)'(SETTLE_CYCLES - 1) && !apply;
+      if (!applicable || !boundary || apply) begin
         settle <= '0;
       end else if (settle != $bits(settle)'(SETTLE_CYCLES - 1)) begin
         settle <= settle + 1'b1;
@@ -112,7 +124,7 @@ module sge_ctrl
     end else if (apply) begin
       enable <= requested_enable;
       runform <= requested_runform;
-      lane_mask <= requested_mask;
+      lane_mask <= applied_mask;
     end
   end
 

@@ -41,6 +41,7 @@ module sge_seg_in
 
   output logic [N_LANES-1:0][BATCH_BITS-1:0] lane_batches,
   output logic [N_LANES-1:0]                 lane_started,
+  output logic [N_LANES-1:0]                 lane_placed,
   output logic [N_LANES-1:0]                 credits_home,
   output logic                               segment_boundary,
   output logic                               busy,
@@ -333,9 +334,10 @@ module sge_seg_in
   // or that an enabled column has not sent in full. The join is made three cycles after the
   // request arrives, from the selection's count and the columns' counts as they stood when it
   // arrived, headers still in the input buffer included, so that it reads the ports exactly as
-  // they were. A change applies only once every column enabled before or after it is level with
-  // the selection, so the counts of the columns that it enables are already the selection's,
-  // and are set to it once more for safety.
+  // they were. A change that applies sets the columns that it enables and that have sent
+  // nothing since they were disabled to the selection's count, which is where they start on the
+  // disabled engine, where no join is made. A column that has sent keeps its own count, and the
+  // change enables it only once it is level with the selection.
   localparam int JOIN_CYCLES = 3;
 
   logic [N_LANES-1:0]    placed;
@@ -466,7 +468,7 @@ module sge_seg_in
       joined <= '0;
     end else begin
       for (int lane = 0; lane < N_LANES; lane++) begin
-        if (realign && requested_mask[lane]) begin
+        if (realign && requested_mask[lane] && (lane_mask[lane] || !placed[lane])) begin
           lane_batches[lane] <= selection_batches_seen;
           lane_started[lane] <= 1'b0;
         end else if (header_counted[lane]) begin
@@ -520,6 +522,7 @@ module sge_seg_in
     end
   end
 
+  assign lane_placed = placed;
   assign segment_boundary = !in_segment && lane_valid == '0;
   assign busy = head_valid || in_segment || lane_valid != '0 || !(&credits_home);
 

@@ -116,6 +116,7 @@ module sge_top
   // Activity
   logic [N_LANES-1:0][BATCH_BITS-1:0]  lane_batches;
   logic [N_LANES-1:0]                  lane_started;
+  logic [N_LANES-1:0]                  lane_placed;
   logic [N_LANES-1:0]                  segment_credits_home;
   logic                                segment_boundary;
   logic                                segment_busy;
@@ -159,6 +160,7 @@ module sge_top
     .selection_open      (selection_open),
     .lane_batches        (lane_batches),
     .lane_started        (lane_started),
+    .lane_placed         (lane_placed),
     .credits_home        (segment_credits_home),
     .segment_boundary    (segment_boundary),
     .busy                (segment_busy),
@@ -234,6 +236,7 @@ module sge_top
     .lane_ahead           (lane_ahead),
     .lane_batches         (lane_batches),
     .lane_started         (lane_started),
+    .lane_placed          (lane_placed),
     .segment_credits_home (segment_credits_home),
     .segment_boundary     (segment_boundary),
     .segment_busy         (segment_busy),
