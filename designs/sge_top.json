@@ -67,7 +67,7 @@
       "+test=latency",
       "+test=batches",
       "+test=errors",
-      "+test=mask,change_hold,change_late,change_example,change_join,change_busy_port,change_disable_mid,change_keep_late,change_join_window,change_keep_ahead,change_disabled_restart",
+      "+test=mask,change_hold,change_late,change_example,change_join,change_busy_port,change_disable_mid,change_keep_late,change_join_window,change_keep_ahead,change_disabled_restart,change_keep_restart",
       "+test=bank",
       "+test=share",
       "+test=random",

@@ -65,7 +65,7 @@
       "+test=workload",
       "+test=intake",
       "+test=latency",
-      "+test=batches,mask,change_hold,change_late,change_example,change_join,change_busy_port,change_disable_mid,change_keep_late,change_join_window,change_keep_ahead,change_disabled_restart",
+      "+test=batches,mask,change_hold,change_late,change_example,change_join,change_busy_port,change_disable_mid,change_keep_late,change_join_window,change_keep_ahead,change_disabled_restart,change_keep_restart",
       "+test=errors",
       "+test=bank",
       "+test=share",

@@ -165,12 +165,14 @@ as in the plan's section Verification.
        no batch-1 ranges and pairs its data with batch 2's ranges.
      - Control changes apply only at a batch boundary common to both
        streams. Every column counts its own batches by its last flags,
-       dropped segments included, and a column that has sent nothing while
+       dropped segments included. A column that has sent nothing while
        disabled joins at a batch that the Interface specification's section
-       Control changes names.
+       Control changes names, and a column that has kept sending is enabled
+       only once it is level with the selection, also across a disable.
      - Bench runs mask, change_hold, change_late, change_example,
        change_join, change_busy_port, change_disable_mid, change_keep_late,
-       change_join_window, change_keep_ahead and change_disabled_restart
+       change_join_window, change_keep_ahead, change_disabled_restart and
+       change_keep_restart
    * - S3
      - High
      - An APB reset in mid-stripe. The segment port closes, the lanes without
