@@ -172,7 +172,7 @@ $(REVISION_SIGNOFFS): signoff-revision-%: | signoff-layouts
 
 signoff: $(REVISION_SIGNOFFS)
 	$(MAKE) --no-print-directory handoff REVISIONS="$(CHANGE_REVISIONS)"
-	$(MAKE) --no-print-directory release-sums RELEASE=1.5 RELEASE_SUMS=$(BUILD_DIR)/release-1.5.sha256
+	$(MAKE) --no-print-directory release-sums RELEASE=1.6 RELEASE_SUMS=$(BUILD_DIR)/release-1.6.sha256
 
 ci: tools-present test reset-xcheck mutant-tests bench bench-coalesce coalesce-wrap saturate-tb-patches-check saturate-sim mutant-tests-saturate lane-place spare-report-lane-check lane-prove early-lane top-synth early-top check-floorplan
 

@@ -5,7 +5,7 @@
 # released layout rebuilt. The GDS and SPEF carry the time they were written,
 # so they are left out.
 
-RELEASE ?= 1.5
+RELEASE ?= 1.6
 SUM_LAYOUTS_1.2 := sge_lane/results/asap7/sge_lane/base sge_top/results/asap7/sge_top/base \
 	coalesce/sge_lane/results/asap7/sge_lane/coalesce coalesce/sge_top/results/asap7/sge_top/coalesce
 SUM_LAYOUTS_1.3 := saturate/sge_lane/results/asap7/sge_lane/saturate saturate/sge_top/results/asap7/sge_top/saturate \
@@ -13,6 +13,7 @@ SUM_LAYOUTS_1.3 := saturate/sge_lane/results/asap7/sge_lane/saturate saturate/sg
 	coalesce_saturate/sge_top/results/asap7/sge_top/coalesce_saturate
 SUM_LAYOUTS_1.4 := $(SUM_LAYOUTS_1.3)
 SUM_LAYOUTS_1.5 := $(SUM_LAYOUTS_1.3)
+SUM_LAYOUTS_1.6 := $(SUM_LAYOUTS_1.3)
 SUM_FILES = $(foreach layout,$(SUM_LAYOUTS_$(RELEASE)),build/$(layout)/6_final.def build/$(layout)/6_final.v)
 RELEASE_SUMS ?= $(PROJECT_ROOT)/releases/$(RELEASE).sha256
 
