@@ -365,7 +365,11 @@ is dropped, unless the change applies first. A change that sets ``ENABLE`` to
 dropped at once.
 
 When a column is disabled, its sender either keeps sending every batch or
-stops until a change enables the column again. A column that has sent a
+stops until a change enables the column again. The engine tells the two
+apart only by whether the port has taken a segment of the column since it
+was disabled, so a sender that keeps sending must have sent its first
+segment after the disable before a change that enables the column reaches
+the core. A column that has sent a
 segment since it was disabled keeps its own count, also while the engine is
 disabled and after it is enabled again, and its sender must send every later
 batch. A change enables such a column only once it is level with the
@@ -373,9 +377,9 @@ selection: it has sent the last segment of every batch that the selection
 has closed, and no segment of a later batch. Until then the column's enable
 stays pending, with ``STATUS.PENDING`` set and the column's bit of
 ``STATUS.MASK`` clear, while the rest of the change applies as it would
-without it. A change written while the engine is disabled therefore enables
-the engine at once, and the column's enable waits on the enabled engine as
-any change does. If the column is ahead, the selection port takes the words
+without it. ``ENABLE`` = 1 written while the engine is disabled therefore
+enables the engine at once, and the column's enable waits on the enabled
+engine as any change does. If the column is ahead, the selection port takes the words
 of the batches that it has sent, and these batches go to the enabled lanes
 alone. If it is behind, its segments of the batches that the selection has
 closed are dropped as they arrive.

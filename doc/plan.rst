@@ -1379,8 +1379,12 @@ limit at the new tops and on one input path in flat timing, each mended by
 its own commit (r23). Release 1.5 mends control changes again in the top's
 RTL, and a fresh clone of its commit signed off both revisions at both
 levels in the same way, with every own check and the hand-off, and
-``signoff run --release`` passed at all four levels (r24). The
-figures below are release 1.5's, from the sign-off, in ps:
+``signoff run --release`` passed at all four levels (r24). Release 1.6
+keeps the count of a column that kept sending across a disable, again in
+the top's RTL, and a fresh clone of its commit signed off both revisions at
+both levels in the same way, with every own check and the hand-off, and no
+cell swap at either top (r25). The figures below are release 1.6's, from
+the sign-off, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1401,12 +1405,12 @@ figures below are release 1.5's, from the sign-off, in ps:
      - +17.2
      - +7.6
    * - Top, base
-     - +32.9
-     - +121.3
-     - +161.0
-     - +27.9
-     - +13.9
-     - +4.0
+     - +28.8
+     - +109.1
+     - +149.0
+     - +33.4
+     - +21.4
+     - +11.2
    * - Lane, coalesce
      - +23.9
      - +139.9
@@ -1415,20 +1419,22 @@ figures below are release 1.5's, from the sign-off, in ps:
      - +16.9
      - +9.7
    * - Top, coalesce
-     - +27.1
-     - +110.4
-     - +150.0
-     - +32.1
-     - +20.2
-     - +10.7
+     - +21.8
+     - +106.1
+     - +146.9
+     - +27.9
+     - +15.9
+     - +9.8
 
 Base and coalesce stand for the shipped revisions ``saturate`` and
 ``coalesce_saturate``. Slacks are in ps and come from ``func``. In ``shift``
 hold is the same, and setup has at least 0.66 ns to spare at the 10 ns shift
 clock. The testbench passes all twelve runs at both levels with 100% line
-and branch coverage. The mutant check catches 29 of 30 mutants in the lanes
-and 28 of 30 at the new tops (20 of 20 in control logic); no run yet catches
-the two survivors at the tops (r24).
+and branch coverage. The mutant check catches 29 of 30 mutants in the lanes,
+and 28 of 30 and 27 of 30 at the new tops (20 of 20 in control logic). No
+run yet catches the two survivors that both tops share, and the third, at
+the coalesce top, changes only a register read that never reaches the core
+(r25).
 
 RTL freeze
 ~~~~~~~~~~

@@ -76,4 +76,10 @@ r24    lane    sign-off pass  +48.1      0          +7.6      n/a      0        
 r24    top     sign-off pass  +32.9      0          +4.0      n/a      0         44,613 5,945.3    ``4784df2``, release 1.5
 r24    lane    sign-off pass  +23.9      0          +9.7      n/a      0         38,589 5,581.3    ``4784df2``, 1.5 coalesce
 r24    top     sign-off pass  +27.1      0          +10.7     n/a      0         44,370 5,929.1    ``4784df2``, 1.5 coalesce
+r25    top     timing only    +28.8      0          +11.2     n/a      not run   43,207 5,853.4    working build, saturate
+r25    top     timing only    +21.8      0          +9.8      n/a      not run   44,394 5,949.1    working build, no swap
+r25    lane    sign-off pass  +48.1      0          +7.6      n/a      0         37,512 5,489.6    ``125ca43``, release 1.6
+r25    top     sign-off pass  +28.8      0          +11.2     n/a      0         43,207 5,853.4    ``125ca43``, release 1.6
+r25    lane    sign-off pass  +23.9      0          +9.7      n/a      0         38,589 5,581.3    ``125ca43``, 1.6 coalesce
+r25    top     sign-off pass  +21.8      0          +9.8      n/a      0         44,394 5,949.1    ``125ca43``, 1.6 coalesce
 ====== ======= ============== ========== ========== ========= ======== ========= ====== ========== ========================

@@ -94,32 +94,32 @@ sge_top_coalesce,wire_length_um,645347
 sge_top_coalesce_saturate,bench_first_beat_latency_cycles,16
 sge_top_coalesce_saturate,bench_in_beats_per_kcycle,1000
 sge_top_coalesce_saturate,bench_out_beats_per_kcycle,1000
-sge_top_coalesce_saturate,cell_area_um2,5929.07
+sge_top_coalesce_saturate,cell_area_um2,5949.11
 sge_top_coalesce_saturate,core_area_um2,112484
 sge_top_coalesce_saturate,die_area_um2,113915
 sge_top_coalesce_saturate,excepted_endpoints,1920
 sge_top_coalesce_saturate,exceptions,19
-sge_top_coalesce_saturate,hold_slack_ns,0.010725
+sge_top_coalesce_saturate,hold_slack_ns,0.009834
 sge_top_coalesce_saturate,max_delays_ns,10.943
 sge_top_coalesce_saturate,period_ns,0.943
-sge_top_coalesce_saturate,power_mw,230.988
-sge_top_coalesce_saturate,setup_slack_ns,0.027132
-sge_top_coalesce_saturate,synth_cells,25558
+sge_top_coalesce_saturate,power_mw,230.798
+sge_top_coalesce_saturate,setup_slack_ns,0.021824
+sge_top_coalesce_saturate,synth_cells,25680
 sge_top_coalesce_saturate,timed_endpoints,31857
-sge_top_coalesce_saturate,wire_length_um,651000
+sge_top_coalesce_saturate,wire_length_um,638724
 sge_top_saturate,bench_first_beat_latency_cycles,16
 sge_top_saturate,bench_in_beats_per_kcycle,1000
 sge_top_saturate,bench_out_beats_per_kcycle,1000
-sge_top_saturate,cell_area_um2,5945.34
+sge_top_saturate,cell_area_um2,5853.36
 sge_top_saturate,core_area_um2,112484
 sge_top_saturate,die_area_um2,113915
-sge_top_saturate,excepted_endpoints,1920
+sge_top_saturate,excepted_endpoints,1926
 sge_top_saturate,exceptions,19
-sge_top_saturate,hold_slack_ns,0.004007
+sge_top_saturate,hold_slack_ns,0.011181
 sge_top_saturate,max_delays_ns,10.943
 sge_top_saturate,period_ns,0.943
-sge_top_saturate,power_mw,232.354
-sge_top_saturate,setup_slack_ns,0.032941
-sge_top_saturate,synth_cells,25684
-sge_top_saturate,timed_endpoints,31857
-sge_top_saturate,wire_length_um,646841
+sge_top_saturate,power_mw,232.424
+sge_top_saturate,setup_slack_ns,0.028779
+sge_top_saturate,synth_cells,25714
+sge_top_saturate,timed_endpoints,31860
+sge_top_saturate,wire_length_um,656779
